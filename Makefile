@@ -1,0 +1,108 @@
+# Genzano-LFC implementation flow
+
+BUILD ?= build/genzano_lfc
+THREADS ?= 8
+export BUILD THREADS
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+OPENROAD := openroad -no_init -exit
+OPENROAD_PYTHON := openroad -python -exit
+SETUP := flow/setup.tcl
+SIGNOFF_CONFIG := signoff/genzano_lfc.toml
+
+.PHONY: synth floorplan place check-floorplan signoff-early ci clean FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb $(BUILD)/slices.rpt
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds the hashes of the stage's inputs and is rewritten only when
+# they differ, so make's date test then follows the content.
+define stamp
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(1) | sed 's| $(BUILD)/| |'; echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a tool with its log in the build folder, and show the log's end on failure
+define run
+	@echo "$(2)"
+	@$(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; echo "$(2) failed, log in $(BUILD)/$(2).log"; exit 1; }
+endef
+
+# Synthesis
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(SETUP),$(RTL_FILES) $(shell yosys -V))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call run,yosys -c flow/synth.tcl,synth)
+	@grep -E "cells$$|SDFH|DFFHQN|fakeregfile|Chip area" $(BUILD)/synth_cells.rpt
+
+# Floorplan, macros and pins, power grid
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(SETUP) constraints/func.sdc,$(shell openroad -version))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(BUILD)/macros.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/macros.tcl $(SETUP))
+
+$(BUILD)/macros.odb: $(BUILD)/macros.stamp
+	$(call run,$(OPENROAD) flow/macros.tcl,macros)
+
+$(BUILD)/pdn.stamp: $(BUILD)/macros.odb FORCE
+	$(call stamp,$(BUILD)/macros.odb flow/pdn.tcl $(SETUP))
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
+
+# Scan flops, slice registers, then global placement
+$(BUILD)/scan.stamp: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/scan_swap.py)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call run,$(OPENROAD_PYTHON) flow/scan_swap.py $(BUILD)/pdn.odb $(BUILD)/scan.odb,scan)
+
+$(BUILD)/slices.stamp: $(BUILD)/scan.odb FORCE
+	$(call stamp,$(BUILD)/scan.odb flow/slice_place.py)
+
+$(BUILD)/slices.odb: $(BUILD)/slices.stamp
+	$(call run,$(OPENROAD_PYTHON) flow/slice_place.py $(BUILD)/scan.odb $(BUILD)/slices.odb $(BUILD)/slices.tsv,slices)
+
+$(BUILD)/place.stamp: $(BUILD)/slices.odb FORCE
+	$(call stamp,$(BUILD)/slices.odb flow/place.tcl $(SETUP) constraints/func.sdc)
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call run,$(OPENROAD) flow/place.tcl,place)
+	@grep -E "^worst slack" $(BUILD)/place.log
+
+$(BUILD)/check_slices.stamp: FORCE
+	$(call stamp,flow/check_slices.py flow/slice_place.py)
+
+$(BUILD)/slices.rpt: $(BUILD)/place.odb $(BUILD)/check_slices.stamp
+	@$(OPENROAD_PYTHON) flow/check_slices.py $(BUILD)/place.odb $(BUILD)/slices.tsv > $@.new 2>&1; \
+	  status=$$?; grep -v -E "^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039)" $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# Checks
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/place.odb
+
+signoff-early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out $(BUILD)/signoff-early
+
+# Every landing: the sign-off's quick groups, then the flow through placement
+# with its own checks and the early sign-off on the placed database
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(MAKE) place check-floorplan signoff-early
+
+clean:
+	@test -n "$(strip $(BUILD))" || { echo "BUILD is empty"; exit 1; }
+	rm -rf $(BUILD)/*
+
+FORCE:

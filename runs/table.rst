@@ -1,0 +1,84 @@
+Runs
+====
+
+Each run that decided something, newest last. WNS and TNS are setup at SS
+(0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and hold is at SS
+before hold repair, all with ideal clocks and placement parasitics. Area is
+the placed cells, taps and macros. Overflow is global placement's final
+density overflow, since nothing is routed yet, and no DRC has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synth-trial
+     - Trial synthesis of the full RTL
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,938 (47,645 cells)
+   * - floorplan-first
+     - First floorplan, macros and grid
+     - power grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-bare
+     - First placed timing
+     - legalization, failed in reports
+     - 
+     - 
+     - 
+     - 0.10
+     - 
+     - 
+   * - place-slices
+     - First placed timing
+     - legalization
+     - +43.0
+     - 0
+     - -18.7
+     - 0.10
+     - 
+     - 8,590
+   * - run1
+     - First placed timing
+     - legalization
+     - +56.2
+     - 0
+     - -55.7
+     - 0.10
+     - 
+     - 8,579
+   * - run3
+     - First placed timing
+     - legalization
+     - +59.1
+     - 0
+     - -55.7
+     - 0.10
+     - 
+     - 8,557
+   * - run4
+     - First placed timing
+     - legalization
+     - +49.9
+     - 0
+     - -58.1
+     - 0.10
+     - 
+     - 8,549

@@ -45,6 +45,7 @@
   "bench": {
     "top": "genzano_lfc_tb",
     "files": [
+      "tb/genzano_lfc_tb_pkg.sv",
       "tb/genzano_lfc_tb.sv"
     ],
     "inc": [],
@@ -53,7 +54,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=formats"
+      "+test=formats",
+      "+test=ordering +seed=11",
+      "+test=backpressure +seed=5",
+      "+test=errors",
+      "+test=reset_clk +seed=3",
+      "+test=reset_axi +seed=4",
+      "+test=registers",
+      "+test=reuse +seed=6",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

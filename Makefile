@@ -95,10 +95,12 @@ check-floorplan: $(BUILD)/place.odb
 signoff-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out $(BUILD)/signoff-early
 
-# Every landing: the sign-off's quick groups, then the flow through placement
-# with its own checks and the early sign-off on the placed database
+# Every landing: the model's self-check, the sign-off's function groups, then
+# the flow through placement with its own checks and the early sign-off
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	python3 model/genzano_lfc_model.py --check
+	python3 model/generate_cases.py --verify
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) place check-floorplan signoff-early
 
 clean:

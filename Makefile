@@ -12,7 +12,7 @@ OPENROAD_PYTHON := openroad -python -exit
 SETUP := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/genzano_lfc.toml
 
-.PHONY: synth floorplan place check-floorplan signoff-early ci clean FORCE
+.PHONY: synth floorplan place check-floorplan signoff-early picture ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -91,6 +91,10 @@ $(BUILD)/slices.rpt: $(BUILD)/place.odb $(BUILD)/check_slices.stamp
 # Checks
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/place.odb
+
+# The README's picture of the placed floorplan
+picture: $(BUILD)/place.odb
+	$(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/place.odb doc/images/placed.png
 
 signoff-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out $(BUILD)/signoff-early

@@ -973,26 +973,50 @@ costing timing.
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-Everything in this section is planned. The first synthesis of the full
-design replaces these figures, and the outline joins the sign-off limits at
-RTL freeze.
+The first synthesis of the full design (the run record "Trial synthesis of
+the full RTL", and run4 in the run table) replaced the planned figures
+below. The count is under the planned 50,000 cells, so ``LANES`` stays at
+16. The floorplan is sized from the synthesized cell area with every
+flip-flop counted as a scan flop, which gives a smaller outline than the
+plan's first estimate. The outline joins the sign-off limits at RTL freeze.
 
-.. list-table:: Planned figures
+.. list-table:: Planned and synthesized figures
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - figure
      - planned
+     - run4
    * - lanes
      - 16
-   * - cells, synthesized
-     - 42,300
+     - 16
+   * - cells, synthesized, macros included
+     - 42,300 (50,000 placed)
+     - 46,848
    * - flip-flops
      - 7,600
-   * - cell area at the 50,000-cell sizing
-     - 7,750 um2
-   * - logic and wire per stage at SS
-     - 710 ps
+     - 7,386
+   * - clock gates
+     -
+     - 166
+   * - standard cell area with scan flops
+     - 7,700 um2
+     - about 6,300 um2
+   * - die (bounding box of the L)
+     - 192 by 137 um
+     - 183.6 by 131.76 um
+   * - inner corner of the notch
+     - (115, 75)
+     - (110.16, 73.44)
+   * - utilization of the L, placed
+     - 46%
+     - 46.1%
+   * - worst setup slack after placement at SS
+     - 0
+     - +49.9 ps (ideal clocks)
+
+The notch is 44.3% of the height rather than 45%, because its edge snaps to
+the 2.16 um row and track grid.
 
 
 Performance

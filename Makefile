@@ -12,7 +12,7 @@ OPENROAD_PYTHON := openroad -python -exit
 SETUP := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/genzano_lfc.toml
 
-.PHONY: synth floorplan place check-floorplan signoff-early picture ci clean FORCE
+.PHONY: synth floorplan place check-floorplan check-fourstate signoff-early picture ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -92,6 +92,10 @@ $(BUILD)/slices.rpt: $(BUILD)/place.odb $(BUILD)/check_slices.stamp
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/place.odb
 
+# No control output unknown after reset, in a four-state Icarus run
+check-fourstate:
+	flow/check_fourstate.sh $(BUILD)/fourstate
+
 # The README's picture of the placed floorplan
 picture: $(BUILD)/place.odb
 	$(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/place.odb doc/images/placed.png
@@ -104,6 +108,7 @@ signoff-early: $(BUILD)/place.odb
 ci:
 	python3 model/genzano_lfc_model.py --check
 	python3 model/generate_cases.py --verify
+	$(MAKE) check-fourstate
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) place check-floorplan signoff-early
 

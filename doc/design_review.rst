@@ -185,8 +185,10 @@ A second reading of the plan found three more cases.
        capture. With ``scan_en`` at 0 both clocks come from the tester
        without the divider's delay that the functional timing counts on.
      - serious for test
-     - Not built yet. The integration notes require one clock per capture
-       cycle until a capture-hold timing run (``scan_en`` at 0, no divider
-       latency, FF corner) is added to the sign-off scripts after clock
-       tree synthesis.
-     - Open.
+     - A third timing mode, ``capture`` (``scan_en`` at 0, both clocks
+       rising together with no divider latency), joins ``func`` and
+       ``shift`` at every corner. Until it passes after routing, the
+       integration notes require one clock per capture cycle.
+     - The capture mode in the sign-off timing run. The early run passes
+       its constraints; hold after clock tree synthesis is not met yet
+       (run record "Capture-mode hold between clk and axi_clk").

@@ -35,15 +35,17 @@ In shift mode ``scan_en`` is 1 and the tester drives both ``clk`` and
 latches where a chain passes between the two clocks cover the skew between
 the tester's clocks during shift.
 
-Each capture cycle must pulse only one of ``clk`` and ``axi_clk``. During
-capture ``scan_en`` is 0, the paths between the two clocks are live, and the
-tester's clocks arrive without the divider's delay that the functional SDC
-counts on for hold from ``axi_clk`` to ``clk``. No timing run covers that
-case yet. The rule stands until a capture-hold run (``scan_en`` at 0, no
-divider latency, FF corner) has been added to the sign-off scripts after
-clock tree synthesis and passes. The crossing paths are still tested, since
-a pattern that pulses only ``clk`` captures what the ``axi_clk`` flip-flops
-were loaded with, and the other way round.
+Each capture cycle must pulse only one of ``clk`` and ``axi_clk`` until
+the block signs off in its ``capture`` mode. During capture ``scan_en`` is
+0, the paths between the two clocks are live, and the tester's clocks
+arrive without the divider's delay that the functional SDC counts on for
+hold from ``axi_clk`` to ``clk``. The ``capture`` mode (constraints
+``capture.sdc``) times exactly that case at every corner: both clocks rise
+together at the functional periods, with no source latency on ``axi_clk``.
+Once it passes sign-off after routing, a capture cycle may pulse both
+clocks together, at the functional periods or slower. The crossing paths
+are tested either way, since a pattern that pulses only ``clk`` captures
+what the ``axi_clk`` flip-flops were loaded with, and the other way round.
 
 
 Issue stage

@@ -15,6 +15,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]

@@ -1,0 +1,59 @@
+# Genzano-LFC scan capture mode, clocks from the tester at functional speed (ps, fF)
+
+# Clocks
+create_clock -name clk -period 889 [get_ports clk]
+
+# In capture the tester drives axi_clk past the divider, rising with every
+# other clk edge, so it gets none of the source latency that the functional
+# constraints give it. Hold from axi_clk to clk then loses the divider's
+# delay. A slower capture clock moves setup only, since both clocks still
+# rise together.
+create_clock -name axi_clk -period 1778 [get_ports axi_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so it takes 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Scan enable is low in a capture cycle, so the functional paths are live.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# Main clock ports
+set clk_inputs [get_ports {l1_valid l1_slot[*] l1_sector[*] l1_data[*] desc_valid desc_slot[*] desc_warp[*] desc_dest[*] desc_format[*] desc_swizzle[*] desc_lane_mask[*] wr_ready scan_en scan_in[*]}]
+set clk_outputs [get_ports {l1_ready desc_ready wr_valid wr_data[*] wr_lane_mask[*] wr_bank[*] wr_index[*] scan_out[*]}]
+set_input_delay {*}$clk_outside -max 445 $clk_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_output_delay {*}$clk_outside -max 445 $clk_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# AXI4-Lite
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_awprot[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_arprot[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}$axi_outside -max 445 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 445 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# Both reset pins are asynchronous and feed only their own two-flop
+# synchronizer. We bound the wire from the pin to one functional clk period
+# and drop the hold check, which has no meaning for a pin with no clock.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# Hold is not checked on the asynchronous reset pins (see the bound above).
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -54,14 +54,14 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs the reference model's self-check and verifies the committed test
-cases, then `signoff run signoff/genzano_lfc.toml --only
+It runs the reference model's self-check, verifies the committed test
+cases and runs the four-state reset simulation (`make check-fourstate`), then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
 the placed database. A clean clone took 12 minutes 44 seconds on this 15-core machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
-check-floorplan`, `make signoff-early` and `make picture`.
+check-floorplan`, `make check-fourstate`, `make signoff-early` and `make picture`.
 
 ## Layout of the repository
 
@@ -84,8 +84,14 @@ it does not measure: `flow/check_floorplan.py` (utilization of the L, the
 notch kept free and blocked, pin sides, macro orientation and channels,
 routing layers, and the flow's `check_setup`, SDC, placement and power-grid
 checks), `flow/check_slices.py` (slice registers within 1 um of their
-sites), `flow/check_scan.py` (shift through every chain) and the model's
-`--check`. Each was seen to fail once on a bad input (runs/flow_checks.rst).
-The scan shift simulation, the four-state Icarus run of the whole design, the
-skew check at port registers and the SLVT share check are not yet part of
-`make`; they join it with the clock tree and routing.
+sites), `flow/check_scan.py` (shift through every chain),
+`flow/check_fourstate.sh` (no control output unknown after reset, Icarus)
+and the model's `--check`. Each was seen to fail once on a bad input
+(runs/flow_checks.rst, runs/capture_hold.rst). The scan shift simulation,
+the skew check at port registers and the SLVT share check are not yet part
+of `make`; they join it with the clock tree and routing.
+
+Besides `func` and `shift`, the sign-off configuration times a `capture`
+mode (scan enable low, both clocks from the tester without the divider's
+delay), because hold between the two clocks differs there
+(runs/capture_hold.rst).

@@ -12,7 +12,7 @@ OPENROAD_PYTHON := openroad -python -exit
 SETUP := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/genzano_lfc.toml
 
-.PHONY: synth floorplan place check-floorplan check-fourstate signoff-early picture ci clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-fourstate check-scan signoff signoff-early picture ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -88,9 +88,43 @@ $(BUILD)/slices.rpt: $(BUILD)/place.odb $(BUILD)/check_slices.stamp
 	  status=$$?; grep -v -E "^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039)" $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
+# Scan chains, clock trees, routing and the final views
+$(BUILD)/stitched.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb flow/scan_stitch.py)
+
+$(BUILD)/stitched.odb: $(BUILD)/stitched.stamp
+	$(call run,$(OPENROAD_PYTHON) flow/scan_stitch.py $(BUILD)/place.odb $(BUILD)/stitched.odb $(BUILD)/scan_chains.json,stitch)
+
+$(BUILD)/cts.stamp: $(BUILD)/stitched.odb FORCE
+	$(call stamp,$(BUILD)/stitched.odb flow/clock.tcl $(SETUP) constraints/func.sdc)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run,$(OPENROAD) flow/clock.tcl,clock)
+	$(OPENROAD_PYTHON) flow/check_slices.py $(BUILD)/cts.odb $(BUILD)/slices.tsv
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/route.tcl $(SETUP) constraints/func.sdc)
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/finish.tcl flow/stream_gds.py $(SETUP))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+
 # Checks
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/place.odb
+
+# Shift through every chain of the final netlist
+check-scan: $(BUILD)/final.odb
+	python3 flow/check_scan.py $(BUILD)/final.odb $(BUILD)/scan_check --chains $(BUILD)/scan_chains.json
 
 # No control output unknown after reset, in a four-state Icarus run
 check-fourstate:
@@ -99,6 +133,16 @@ check-fourstate:
 # The README's picture of the placed floorplan
 picture: $(BUILD)/place.odb
 	$(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/place.odb doc/images/placed.png
+
+# Every check of the sign-off command on the final database, then our own.
+# Each runs whatever the others gave, and the target fails if any failed.
+signoff: $(BUILD)/final.odb
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/genzano_lfc || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-fourstate || status=1; \
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/final.odb || status=1; \
+	exit $$status
 
 signoff-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out $(BUILD)/signoff-early

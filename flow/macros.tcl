@@ -91,6 +91,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
+# Track offset and pitch across each pin layer, as the platform's tracks give them
+set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+
 # Ports are spread evenly over a stretch of one edge in the order given,
 # alternating between the layers named.
 proc place_edge {ports edge from to position layers} {
@@ -104,6 +107,10 @@ proc place_edge {ports edge from to position layers} {
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set along [expr {$from + ($index + 0.5) * $step}]
+
+    # The router reaches a pin only on its layer's tracks
+    lassign [dict get $::pin_tracks $layer] offset pitch
+    set along [format %.3f [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]]
     set width [expr {$layer in {M6 M7} ? 0.032 : 0.024}]
     switch $edge {
       west   { set location [list [expr {$position + $depth / 2}] $along]; set size [list $depth $width] }

@@ -430,9 +430,16 @@ for index in range(CHAIN_COUNT):
     # Port from the last flop
     # The RTL ties scan_out low, so its old net and constant driver go.
     old_net = scan_out.getNet()
+    old_name = old_net.getName()
     scan_out.disconnect()
     remove_if_dead(old_net)
     scan_out.connect(previous_net)
+
+    # A constant net that keeps other loads must drop the port's name, or the
+    # written netlist gives the port a second driver.
+    kept = block.findNet(old_name)
+    if kept is not None and old_name == scan_out.getName():
+        kept.rename(f"scan_out_{index}_constant")
     if exit_point is not None:
         wire += distance(previous_point, exit_point)
     total_wire += wire

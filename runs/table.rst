@@ -82,3 +82,30 @@ density overflow, since nothing is routed yet, and no DRC has run.
      - 0.10
      - 
      - 8,549
+   * - backend-clock
+     - Clock trees and hold repair (backend_clock)
+     - clock tree, repaired
+     - +10.2
+     - 0
+     - +14.8 (FF)
+     - 
+     - 
+     - 9,375
+   * - backend-route
+     - First routing of the full block (backend_route)
+     - global route; detailed route stopped in its second pass
+     - +5.7
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 14,011 router markers at 50% of the second pass
+     - 9,375
+   * - run5
+     - Pins put on their tracks (backend_route)
+     - legalization
+     - +45.5
+     - 0
+     - -58.1
+     - 0.10
+     - 
+     - 

@@ -13,25 +13,28 @@ notch holds the neighbouring register-file bank.
 
 ![Placed floorplan](doc/images/placed.png)
 
-The picture is the placed database of run4 (made by `make picture` with
+The picture is the placed database of run5 (made by `make picture` with
 `flow/layout_picture.py`): macros dark grey with their pin edge in yellow,
 registers coloured by unit (sector input cyan, shuffle blue, conversion lanes
 orange, merge green, slot table purple, drain red, register set brown), other
 cells grey, pins black, the notch light grey.
 
-**The design is not signed off.** The flow reaches global placement and
-legalization; clock tree, routing, GDS and the full `signoff` run are the next
-milestone.
+**The design is not signed off.** The flow in CI reaches placement and
+legalization. Scan stitching, the clock trees and global routing have run
+(runs/backend_clock.rst, runs/backend_route.rst: +10.2 ps after the clock
+stage and +5.7 ps on the global routes at SS, no overflow), but detailed
+routing has not yet converged, so there is no GDS and no full `signoff` run
+yet.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | WNS +49.9 ps, TNS 0 after placement, ideal clocks | run4 (runs/place_first.rst) |
+| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | WNS +45.5 ps, TNS 0 after placement, ideal clocks | run5 (runs/backend_route.rst; run4 gave +49.9 before the pins moved onto tracks) |
 | cells | about 50,000 (limit 100,000) | 46,848 synthesized, 7,386 flip-flops | run4 (runs/synth_trial.rst) |
-| utilization of the L | 46% at start | 45.7% at floorplan, 46.1% placed | run4 |
-| SLVT share | at most 28% of cells | 0% | run4 |
-| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um after legalization (not yet after clock tree) | run4 |
+| utilization of the L | 46% at start | 45.7% at floorplan, 46.0% placed | run5 |
+| SLVT share | at most 28% of cells | 0% placed, 0.2% after the clock stage | run5, backend-clock |
+| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um after legalization and after the clock stage | run5, backend-clock |
 | sector to slot SRAM | within 10 cycles | 9 at worst by construction; the RTL assertion held in every bench run | runs/function_first.rst |
 | RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | bench run test=workload (runs/function_first.rst) |
 | line and branch coverage | 90% each | 100% and 99.5% | runs/function_first.rst |
@@ -61,7 +64,11 @@ its own checks (`make place check-floorplan`) and `signoff run --early` on
 the placed database. A clean clone took 12 minutes 44 seconds on this 15-core machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
-check-floorplan`, `make check-fourstate`, `make signoff-early` and `make picture`.
+check-floorplan`, `make check-fourstate`, `make signoff-early` and `make
+picture`. The back end continues with `make cts` (scan stitch, clock trees,
+repair), `make route`, `make final` (final database, netlist, DEF and GDS),
+`make check-scan` and `make signoff`, which runs every check of the `signoff`
+command and then our own; these take hours and run outside CI.
 
 ## Layout of the repository
 
@@ -73,7 +80,7 @@ check-floorplan`, `make check-fourstate`, `make signoff-early` and `make picture
 | tests/cases/ | conversion vectors and the slot-memory mapping table, made by `model/generate_cases.py` |
 | doc/ | the plan (specification, floorplan and clocking), the interface, integration notes and the design review table |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | our Tcl flow (setup, synthesis, floorplan, macros and pins, power grid, placement), the scan swap and stitch scripts, slice placement and the floorplan, slice and scan checks |
+| flow/ | our Tcl flow (setup, synthesis, floorplan, macros and pins, power grid, placement, clock trees, routing, final views), the scan swap and stitch scripts, slice placement, the floorplan, slice, scan and four-state checks, and the picture script |
 | signoff/ | sign-off configuration and the specification's limits |
 | runs/ | the run table and a record of each run that decided something |
 

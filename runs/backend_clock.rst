@@ -128,3 +128,21 @@ run again.
 Not checked here: skew and slack with extracted parasitics, which the
 sign-off run gives, and whether the 18 port registers more than 30 ps late
 pass sign-off's rule.
+
+
+From a clean checkout
+---------------------
+
+``make cts`` on the placed database of run5 (pins on tracks, the stitch's
+net rename) ran the stitch, ``flow/clock.tcl`` and the slice check in 9
+minutes 50 seconds on 6 threads::
+
+    ss: setup 13.4 ps, TNS 0.0 ps, hold 20.0 ps, clk mean arrival 344.8 ps, axi_clk 221.0 ps
+    ff: setup 228.3 ps, TNS 0.0 ps, hold 14.8 ps, clk mean arrival 203.1 ps, axi_clk 153.2 ps
+    tt: setup 152.5 ps, TNS 0.0 ps, hold 18.3 ps, clk mean arrival 254.3 ps, axi_clk 177.7 ps
+    clk late: registers 316.1 to 407.7 ps, mean 368.6 ps, 960 port registers, worst +37.6 ps from the mean, 98 beyond 30 ps
+    slice registers: 2810, scripted sites: 2810, worst distance 0.000 um, limit 1.0 um
+
+The 98 port registers between 30 and 44 ps from the mean meet 5% of the
+period but not 30 ps. Which of the two binds is for the sign-off run to
+show; no full run has been made yet.

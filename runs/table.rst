@@ -109,3 +109,12 @@ density overflow, since nothing is routed yet, and no DRC has run.
      - 0.10
      - 
      - 
+   * - run5-cts
+     - Clock trees and hold repair (backend_clock), by ``make cts`` from a clean checkout
+     - clock tree, repaired
+     - +13.4
+     - 0
+     - +14.8 (FF)
+     - 
+     - 
+     - 

@@ -1,7 +1,7 @@
 First clock trees and repair at both corners
 ============================================
 
-These runs took the stitched database (see ``backend_scan.rst``) through
+These runs took the stitched database (see "Scan stitch and scan ports ahead of the clock tree") through
 ``flow/clock.tcl``. Three corners were loaded in one session (SS for setup,
 FF for hold, TT for the clock slew), with the functional SDC read before
 the tree and again after it, so that port delays count from the mean

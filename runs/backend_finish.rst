@@ -2,7 +2,7 @@ Final views and a first sign-off of the layout checks
 =====================================================
 
 No routed database came out of the first routing runs (see
-``backend_route.rst``), so ``flow/finish.tcl`` and ``flow/stream_gds.py``
+"First routing of the full block"), so ``flow/finish.tcl`` and ``flow/stream_gds.py``
 were run on the clock stage's database in place of ``route.odb``, to prove
 the scripts and the sign-off checks that need no routing. Everything below
 is of that unrouted database.

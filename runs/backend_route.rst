@@ -1,7 +1,7 @@
 First routing of the full block
 ===============================
 
-These runs took the clock stage's database (see ``backend_clock.rst``)
+These runs took the clock stage's database (see "First clock trees and repair at both corners")
 through ``flow/route.tcl`` on 8 threads: pin access, global routing on M2
 to M7 with the platform's 25% layer adjustment, repair on the global
 routes, detailed routing, fill and supply connection.

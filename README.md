@@ -21,7 +21,8 @@ cells grey, pins black, the notch light grey.
 
 **The design is not signed off.** The flow in CI reaches placement and
 legalization. Scan stitching, the clock trees and global routing have run
-(runs/backend_clock.rst, runs/backend_route.rst: +10.2 ps after the clock
+(run records "First clock trees and repair at both corners" and "First
+routing of the full block": +10.2 ps after the clock
 stage and +5.7 ps on the global routes at SS, no overflow), but detailed
 routing has not yet converged, so there is no GDS and no full `signoff` run
 yet.
@@ -30,18 +31,19 @@ yet.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | WNS +45.5 ps, TNS 0 after placement, ideal clocks | run5 (runs/backend_route.rst; run4 gave +49.9 before the pins moved onto tracks) |
-| cells | about 50,000 (limit 100,000) | 46,848 synthesized, 7,386 flip-flops | run4 (runs/synth_trial.rst) |
+| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | WNS +45.5 ps, TNS 0 after placement, ideal clocks | run5 ("First routing of the full block"; run4 gave +49.9 before the pins moved onto tracks) |
+| cells | about 50,000 (limit 100,000) | 46,848 synthesized, 7,386 flip-flops | run4 ("Trial synthesis of the full RTL") |
 | utilization of the L | 46% at start | 45.7% at floorplan, 46.0% placed | run5 |
 | SLVT share | at most 28% of cells | 0% placed, 0.2% after the clock stage | run5, backend-clock |
 | slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um after legalization and after the clock stage | run5, backend-clock |
-| sector to slot SRAM | within 10 cycles | 9 at worst by construction; the RTL assertion held in every bench run | runs/function_first.rst |
-| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | bench run test=workload (runs/function_first.rst) |
-| line and branch coverage | 90% each | 100% and 99.5% | runs/function_first.rst |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (3 survivors listed) | runs/function_first.rst |
+| sector to slot SRAM | within 10 cycles | 9 at worst by construction; the RTL assertion held in every bench run | "First bench, coverage and mutant runs" |
+| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | bench run test=workload ("First bench, coverage and mutant runs") |
+| line and branch coverage | 90% each | 100% and 99.5% | "First bench, coverage and mutant runs" |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (3 survivors listed) | "First bench, coverage and mutant runs" |
 | hold at FF, IR drop, DRC, LVS | sign-off | not run yet | |
 
-Figures at placement use the platform's per-layer wire estimates. The SRAM
+Run records are in runs/, each under its title, with the run table in
+runs/table.rst. Figures at placement use the platform's per-layer wire estimates. The SRAM
 has only a typical timing view, so every figure that involves its pins is an
 estimate.
 
@@ -94,11 +96,12 @@ checks), `flow/check_slices.py` (slice registers within 1 um of their
 sites), `flow/check_scan.py` (shift through every chain),
 `flow/check_fourstate.sh` (no control output unknown after reset, Icarus)
 and the model's `--check`. Each was seen to fail once on a bad input
-(runs/flow_checks.rst, runs/capture_hold.rst). The scan shift simulation,
+(run records "Flow checks on bad inputs" and "Capture-mode hold between
+clk and axi_clk"). The scan shift simulation,
 the skew check at port registers and the SLVT share check are not yet part
 of `make`; they join it with the clock tree and routing.
 
 Besides `func` and `shift`, the sign-off configuration times a `capture`
 mode (scan enable low, both clocks from the tester without the divider's
 delay), because hold between the two clocks differs there
-(runs/capture_hold.rst).
+(run record "Capture-mode hold between clk and axi_clk").

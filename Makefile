@@ -12,7 +12,7 @@ OPENROAD_PYTHON := openroad -python -exit
 SETUP := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/genzano_lfc.toml
 
-.PHONY: synth floorplan place cts route final check-floorplan check-fourstate check-scan signoff signoff-early picture ci clean FORCE
+.PHONY: synth floorplan place cts grt route final views check-floorplan check-fourstate check-scan signoff signoff-early picture ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -102,11 +102,19 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run,$(OPENROAD) flow/clock.tcl,clock)
 	$(OPENROAD_PYTHON) flow/check_slices.py $(BUILD)/cts.odb $(BUILD)/slices.tsv
 
-$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/route.tcl $(SETUP) constraints/func.sdc)
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl $(SETUP) constraints/func.sdc)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
+	@grep -E "^(global route|after repair) " $(BUILD)/global_route.log
+
+$(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
+	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP))
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,route)
+	@grep -E "DRT-0199|^Design area" $(BUILD)/route.log | tail -n 2
 
 $(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/finish.tcl flow/stream_gds.py $(SETUP))
@@ -115,8 +123,24 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
+views: $(BUILD)/views/genzano_lfc_ss.lib $(BUILD)/views/genzano_lfc_ff.lib $(BUILD)/views/genzano_lfc_tt.lib
+
+# Hand-off views, then a timing model a corner, each in a session of its own
+# because with several corners loaded the fast model gets slow delays
+$(BUILD)/views.stamp: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl $(SETUP) constraints/func.sdc constraints/shift.sdc constraints/capture.sdc)
+
+$(BUILD)/views/genzano_lfc.spef: $(BUILD)/views.stamp
+	$(call run,$(OPENROAD) flow/views.tcl,views)
+
+$(BUILD)/model.stamp: $(BUILD)/views/genzano_lfc.spef FORCE
+	$(call stamp,$(BUILD)/views/genzano_lfc.spef flow/timing_model.tcl $(SETUP) constraints/func.sdc)
+
+$(BUILD)/views/genzano_lfc_%.lib: $(BUILD)/model.stamp
+	$(call run,MODEL_CORNER=$* $(OPENROAD) flow/timing_model.tcl,model_$*)
 
 # Checks
 check-floorplan: $(BUILD)/place.odb
@@ -138,10 +162,12 @@ picture: $(BUILD)/place.odb
 # Each runs whatever the others gave, and the target fails if any failed.
 signoff: $(BUILD)/final.odb
 	@status=0; \
+	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/genzano_lfc || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-fourstate || status=1; \
-	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/final.odb || status=1; \
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/final.odb --routed || status=1; \
+	$(OPENROAD_PYTHON) flow/check_slices.py $(BUILD)/final.odb $(BUILD)/slices.tsv || status=1; \
 	exit $$status
 
 signoff-early: $(BUILD)/place.odb

@@ -1018,6 +1018,38 @@ plan's first estimate. The outline joins the sign-off limits at RTL freeze.
 The notch is 44.3% of the height rather than 45%, because its edge snaps to
 the 2.16 um row and track grid.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. It is the RTL that run5 synthesized and placed, and the
+outline below follows from it at 46% utilization of the L. These are the
+figures for the sign-off limits.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - bounding box
+     - 183.6 by 131.76 um (24,191 um2)
+   * - notch (north-east)
+     - 73.44 by 58.32 um, inner corner at (110.16, 73.44)
+   * - die area of the L
+     - 19,908 um2
+   * - core area of the L (2.16 um margin)
+     - 18,564 um2
+   * - cell area after placement, with taps and the eight macros
+     - 8,539 um2 (macros 2,247 um2)
+   * - cells after synthesis, macros included
+     - 46,848, with 7,386 flip-flops and 166 clock gates
+   * - utilization of the L after placement
+     - 46.0%
+
+Any later change to the RTL needs a reason from a timing or sign-off
+report, a review finding or a failing test, and the commit that makes it
+states that reason.
+
 
 Performance
 -----------

@@ -1,5 +1,5 @@
 # Placed design and flow settings against the floorplan targets
-# Run as: openroad -python -exit flow/check_floorplan.py PLACED.odb
+# Run as: openroad -python -exit flow/check_floorplan.py PLACED.odb [--routed]
 
 import os
 import re
@@ -12,6 +12,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SOUTH_PREFIXES = ("desc_", "axi_", "scan_")
 SOUTH_PORTS = ("clk", "rst_n")
 UTILIZATION_GROWTH = 0.10
+SLVT_SHARE_LIMIT = 0.28
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 TOLERANCE = 0.01
 
 
@@ -41,7 +43,7 @@ def pair_of(name):
     return None
 
 
-def main(placed):
+def main(placed, routed=False):
     flow = settings()
     failures = []
 
@@ -99,6 +101,8 @@ def main(placed):
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.getName().startswith("FILLER"):
+            continue
         used += master.getWidth() * master.getHeight() / dbu / dbu
     utilization = used / l_area
     start = float(flow["utilization"])
@@ -192,6 +196,22 @@ def main(placed):
                 failures.append(f"signal net {net.getName()} routed on {layer.getName()}")
                 break
 
+    # Vt mix over the logic cells, taps and fill aside
+    logic = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL_ONLY)]
+    slvt = sum(1 for name in logic if name.endswith("_ASAP7_75t_SL"))
+    slvt_share = slvt / len(logic) if logic else 1.0
+    expect(bool(logic), "no logic cells")
+    expect(slvt_share <= SLVT_SHARE_LIMIT, f"SLVT share {slvt_share:.1%} of {len(logic)} cells, above {SLVT_SHARE_LIMIT:.0%}")
+
+    # Every signal net with two or more pins is routed
+    if routed:
+        unrouted = [net.getName() for net in block.getNets()
+                    if net.getSigType() not in ("POWER", "GROUND")
+                    and len(net.getITerms()) + len(net.getBTerms()) > 1 and net.getWire() is None]
+        expect(not unrouted, f"{len(unrouted)} signal nets without wires, for example {unrouted[:3]}")
+
+    print(f"SLVT {slvt} of {len(logic)} logic cells ({slvt_share:.1%})")
     print(f"die {width:.2f} x {height:.2f} um, notch {notch_width:.0%} x {notch_height:.0%}, "
           f"L core {l_area:.0f} um2, utilization {utilization:.1%}, macros {len(macros)}, ports {len(block.getBTerms())}")
     report(failures)
@@ -208,6 +228,6 @@ def report(failures):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: check_floorplan.py PLACED.odb")
-    main(sys.argv[1])
+    if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and sys.argv[2] != "--routed"):
+        raise SystemExit("usage: check_floorplan.py PLACED.odb [--routed]")
+    main(sys.argv[1], routed=len(sys.argv) == 3)

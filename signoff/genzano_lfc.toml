@@ -28,3 +28,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# Reset synchronizers
+# Both resets are asserted and released through two plain flops in their own
+# clock domain. In the test modes the tester holds the resets steady, and the
+# synchronizer flops are scan flops whose scan input takes the chain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "two-flop reset synchronizers in genzano_lfc_reset_sync, one for each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift", "capture"]
+reason = "test modes: the tester holds both resets steady while it shifts and captures"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other, added by the stitch"
+
+# AXI4-Lite ports that the register set does not use
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every access answers OKAY, since unmapped addresses read zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot"]
+reason = "registers are 32-bit words, so the byte offset is unused, and protection attributes are ignored"
+

@@ -386,6 +386,10 @@ module genzano_lfc_tb;
   int clk_open_cycle = -1;
   int axi_open_cycle = -1;
 
+  // Power-on reset not yet acted
+  bit clk_power_on = 1'b1;
+  bit axi_power_on = 1'b1;
+
   // Format enables, as written over AXI and as the clk domain sees them
   enable_snapshot_t enable_history[$];
   logic [63:0] enable_clk = {32'h0000_1777, 32'hffff_ffff};
@@ -850,6 +854,9 @@ module genzano_lfc_tb;
     desc_taken = desc_valid && s_desc_ready;
     sector_taken = l1_valid && s_l1_ready;
     update_counters();
+    if (clk_power_on && (l1_valid || desc_valid)) begin
+      fail("stimulus: l1_valid or desc_valid before the power-on reset acted");
+    end
 
     if (write_taken) begin
       if (clk_phase == PHASE_RESET || clk_phase == PHASE_OPENING) fail("write taken while the clk domain is in reset");
@@ -916,6 +923,7 @@ module genzano_lfc_tb;
     if (clk_phase == PHASE_CLOSING && cycle == clk_edge_due) begin
       clk_domain_reset();
       clk_phase = PHASE_RESET;
+      clk_power_on = 1'b0;
       if (cycle > 3) $display("clk domain reset: ports closed at edge %0d", cycle);
     end else if (clk_phase == PHASE_OPENING && cycle == clk_edge_due) begin
       clk_phase = PHASE_OPEN;
@@ -1103,6 +1111,17 @@ module genzano_lfc_tb;
     write_t write;
     write = o_write;
 
+    // Until the first reset acts, the outputs come from the random start state.
+    // They are not judged and give no handshake, so a stray wr_valid never
+    // reaches the scoreboard.
+    if (clk_power_on) begin
+      s_wr_valid = 1'b0;
+      s_l1_ready = 1'b0;
+      s_desc_ready = 1'b0;
+      write_stalled = 1'b0;
+      return;
+    end
+
     // A stalled write must stay as it was
     if (write_stalled && clk_phase == PHASE_OPEN && rst_n) begin
       if (!o_wr_valid) fail("wr_valid dropped while wr_ready was low");
@@ -1225,6 +1244,10 @@ module genzano_lfc_tb;
   endfunction
 
   function automatic void axi_resolve();
+    if (axi_power_on && (axi_awvalid || axi_wvalid || axi_arvalid)) begin
+      fail("stimulus: AXI valid before the power-on reset acted");
+    end
+
     if (write_active != null) begin
       if (axi_awvalid && s_awready && !write_active.aw_done) begin
         write_active.aw_done = 1'b1;
@@ -1292,6 +1315,7 @@ module genzano_lfc_tb;
     if (axi_phase == PHASE_CLOSING && axi_cycle == axi_edge_due) begin
       axi_domain_reset();
       axi_phase = PHASE_RESET;
+      axi_power_on = 1'b0;
       if (axi_cycle > 3) $display("axi_clk domain reset: ports closed at axi_clk edge %0d", axi_cycle);
     end else if (axi_phase == PHASE_OPENING && axi_cycle == axi_edge_due) begin
       axi_phase = PHASE_OPEN;
@@ -1375,6 +1399,18 @@ module genzano_lfc_tb;
   endfunction
 
   function automatic void axi_sample();
+    // Random start state, as in clk_sample
+    if (axi_power_on) begin
+      s_awready = 1'b0;
+      s_wready = 1'b0;
+      s_arready = 1'b0;
+      s_bvalid = 1'b0;
+      s_rvalid = 1'b0;
+      b_stalled = 1'b0;
+      r_stalled = 1'b0;
+      return;
+    end
+
     // Responses hold while their ready is low
     if (b_stalled && axi_phase == PHASE_OPEN && axi_rst_n) begin
       if (!o_bvalid || o_bresp !== stalled_bresp) fail("B response changed while BREADY was low");

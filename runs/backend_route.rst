@@ -162,3 +162,71 @@ then gave, the check found every signal pin on its track::
 
 Placed slow-corner slack moved from +49.9 to +45.5 ps with the pins, and the
 floorplan and slice checks still passed. Routing has not been run again.
+
+
+Padding and a higher adjustment on M2 and M3
+--------------------------------------------
+
+Most markers of the first detailed route were end-of-line keep-outs,
+shorts and spacing on M2 and M3 where abutting cells' pins are reached.
+``flow/global_route.tcl`` now gives every movable cell one free site on
+each side (``set_placement_padding -instances``) and legalizes again before
+global routing. The slice registers are fixed at their scripted sites and
+are not padded; padding them too failed the legality check on 214 of them,
+since a site's neighbour may be a tap. The global router also keeps half of
+M2 and 40% of M3 back, in place of the platform's quarter, so that fewer
+wires take the tracks that pin access needs. The router stages were split,
+so that ``grt.odb`` (with its guides) is kept between them.
+
+Legalizing with the padding moved cells by 0.2 um on average and 10.4 um at
+most, and lengthened the placed wires by 3%. The clock stage's database of
+run5 then routed globally without overflow, with M2 demand down by a fifth::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              297537        143895           48.36%             0 /  0 /  0
+    M3              466410        189530           40.64%             0 /  0 /  0
+    M4              470294        167121           35.54%             0 /  0 /  0
+    M5              472191         94023           19.91%             0 /  0 /  0
+    M6              325184         80873           24.87%             0 /  0 /  0
+    M7              359056         10435            2.91%             0 /  0 /  0
+
+The first detailed-routing pass of a trial run with these settings (one
+session from the clock stage's database to the router, 8 threads) ended
+with 13,763 markers, against 17,985 before, in the same 33 minutes::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    183      0    142      0     14      0      4      0
+    EOL                  0    679      0     78      0     80      0     11      0      1      0      0
+    Metal Spacing      118    280      0    731      0    355      0     95      0     13      0      0
+    Recheck             17   2329      0   1316      0    374      0     75      0     21      0      2
+    Short                0    857     25    223     15    271     21     89      4     62      3      6
+    eolKeepOut           0   4527      0    298      0    390      0     48      0      6      0      0
+
+.. list-table:: Global route and first detailed pass, clock stage database of run5
+   :header-rows: 1
+
+   * - figure
+     - no padding, 0.25 on every layer
+     - padding, 0.5 on M2 and 0.4 on M3
+   * - M2 demand at global routing
+     - 183,681
+     - 143,895
+   * - overflow
+     - 0
+     - 0
+   * - SS setup on the global routes, before and after repair
+     - -98.8 and +5.7 ps
+     - -91.4 and +5.5 ps
+   * - FF hold on the global routes, after repair
+     - +10.7 ps
+     - +10.1 ps
+   * - markers after the first detailed pass
+     - 17,985
+     - 13,763
+   * - time of the first detailed pass
+     - 33 min
+     - 33 min
+
+The trial was stopped in its second pass once the release build reached the
+same stage, since both start from the same database (``make cts`` from a
+clean checkout gave a byte-identical ``cts.odb``).

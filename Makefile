@@ -2,7 +2,8 @@
 
 BUILD ?= build/genzano_lfc
 THREADS ?= 8
-export BUILD THREADS
+ROUTE_ITERATIONS ?= 64
+export BUILD THREADS ROUTE_ITERATIONS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -110,7 +111,7 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@grep -E "^(global route|after repair) " $(BUILD)/global_route.log
 
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
-	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP))
+	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP),$(ROUTE_ITERATIONS))
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,route)

@@ -10,7 +10,10 @@ set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 # show that.
 
 # Detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
+# ROUTE_ITERATIONS can cut the router short, to see a whole run early. The
+# router's own limit is 64 passes.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -droute_end_iter $iterations -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build_dir/route_antennas.rpt
 

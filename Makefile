@@ -2,8 +2,8 @@
 
 BUILD ?= build/genzano_lfc
 THREADS ?= 8
-ROUTE_ITERATIONS ?= 64
-export BUILD THREADS ROUTE_ITERATIONS
+ROUTE_LAST_PASS ?= 64
+export BUILD THREADS ROUTE_LAST_PASS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -111,7 +111,7 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@grep -E "^(global route|after repair) " $(BUILD)/global_route.log
 
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
-	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP),$(ROUTE_ITERATIONS))
+	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP),$(ROUTE_LAST_PASS))
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,route)

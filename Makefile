@@ -164,7 +164,7 @@ picture: $(BUILD)/place.odb
 signoff: $(BUILD)/final.odb
 	@status=0; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/genzano_lfc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/genzano_lfc || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-fourstate || status=1; \
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(BUILD)/final.odb --routed || status=1; \

@@ -1,7 +1,19 @@
-# Final database, netlist, DEF, GDS and layout picture
+# Fill, final database, netlist, DEF, GDS and layout picture
 
 source [file join [file dirname [info script]] setup.tcl]
 load_design $build_dir/route.odb {}
+
+# Fill
+# Plain fillers of every flavour, since each Vt needs its own implant.
+# Decap cells placed after routing can break spacing to the wires above them.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+check_placement -verbose
+
+# Supplies of every cell, fill included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 write_db $build_dir/final.odb
 write_verilog $build_dir/final.v

@@ -1,4 +1,4 @@
-# Detailed routing, fill and supply connections
+# Detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
 load_design $build_dir/grt.odb {}
@@ -16,17 +16,6 @@ set last_pass [expr {[info exists ::env(ROUTE_LAST_PASS)] ? $::env(ROUTE_LAST_PA
 detailed_route -droute_end_iter $last_pass -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build_dir/route_antennas.rpt
-
-# Fill
-# Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires above them.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-check_placement -verbose
-
-# Supplies of every cell, fill included
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
 
 report_design_area
 write_db $build_dir/route.odb

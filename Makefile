@@ -13,7 +13,7 @@ OPENROAD_PYTHON := openroad -python -exit
 SETUP := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/genzano_lfc.toml
 
-.PHONY: synth floorplan place cts grt route final views check-floorplan check-fourstate check-scan signoff signoff-early picture ci clean FORCE
+.PHONY: synth floorplan place cts grt route final views check-floorplan check-fourstate check-scan signoff signoff-early picture picture-final ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -158,6 +158,9 @@ check-fourstate:
 # The README's picture of the placed floorplan
 picture: $(BUILD)/place.odb
 	$(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/place.odb doc/images/placed.png
+
+picture-final: $(BUILD)/final.odb
+	$(OPENROAD_PYTHON) flow/layout_picture.py $(BUILD)/final.odb doc/images/final.png
 
 # Every check of the sign-off command on the final database, then our own.
 # Each runs whatever the others gave, and the target fails if any failed.

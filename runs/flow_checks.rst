@@ -55,5 +55,26 @@ An SDC with a bus name that matches nothing (``l1_slots[*]`` for
 ``l1_slot[*]``) also stopped the floorplan, but with OpenSTA's own error
 (``Error: func.sdc, 41 stoi``) rather than a warning.
 
-Not tried on a bad input yet: the check for signal wires above M7, since no
-net is routed before the next milestone.
+Two checks were added to ``flow/check_floorplan.py`` for the routing stages.
+They, and its check for signal wires above M7, were tried the same way on
+scratch copies of the clock stage's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - what it printed
+   * - SLVT share (``flow/check_floorplan.py``)
+     - 16,000 LVT cells swapped to their SLVT twins with OpenDB
+     - ``SLVT share 30.1% of 53669 cells, above 28%``, exit 1
+   * - every signal net routed (``flow/check_floorplan.py --routed``)
+     - the clock stage's database, which has no wires yet
+     - ``53943 signal nets without wires``, exit 1
+   * - signal wires above M7 (``flow/check_floorplan.py``)
+     - a 10 um wire on M8 added to ``desc_valid`` with OpenDB
+     - ``signal net desc_valid routed on M8``, exit 1
+
+On the unchanged clock-stage database the SLVT line read ``SLVT 152 of
+53669 logic cells (0.3%)`` and the check passed without ``--routed``.

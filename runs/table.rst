@@ -2,10 +2,12 @@ Runs
 ====
 
 Each run that decided something, newest last. WNS and TNS are setup at SS
-(0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and hold is at SS
-before hold repair, all with ideal clocks and placement parasitics. Area is
-the placed cells, taps and macros. Overflow is global placement's final
-density overflow, since nothing is routed yet, and no DRC has run.
+(0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty. Up to run5, hold is at
+SS before hold repair, with ideal clocks and placement parasitics, and
+overflow is global placement's final density overflow. From the clock
+stage on, hold is at FF after repair, and overflow is global routing's.
+The rows of the sign-off run give the sign-off's own figures, with
+extracted parasitics. Area is the placed cells, taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -117,4 +119,23 @@ density overflow, since nothing is routed yet, and no DRC has run.
      - +14.8 (FF)
      - 
      - 
-     - 
+     -
+   * - release-route1
+     - First whole sign-off run (signoff_first)
+     - detailed route converged (0 markers); stopped at the fill, no database written
+     - +5.5 (global routes)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router markers
+     - 9,354
+   * - quick-route1
+     - First whole sign-off run (signoff_first), router stopped after one pass
+     - sign-off, SIGNOFF FAIL
+     - -53.8 (capture), +13.1 (func)
+     - -344.2 (capture)
+     - -6.3 (FF)
+     - 0
+     - 8,983 router markers, 308 deck markers
+     - 9,252
+

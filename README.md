@@ -11,36 +11,50 @@ ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C) with about 47,000 cells and
 eight `fakeregfile_128x64` macros, on an L-shaped outline whose north-east
 notch holds the neighbouring register-file bank.
 
-![Placed floorplan](doc/images/placed.png)
+![Final layout](doc/images/final.png)
 
-The picture is the placed database of run5 (made by `make picture` with
-`flow/layout_picture.py`): macros dark grey with their pin edge in yellow,
-registers coloured by unit (sector input cyan, shuffle blue, conversion lanes
-orange, merge green, slot table purple, drain red, register set brown), other
-cells grey, pins black, the notch light grey.
+The picture is the final database of quick-route1 (made by `make
+picture-final` with `flow/layout_picture.py`): macros dark grey with their
+pin edge in yellow, registers coloured by unit (sector input cyan, shuffle
+blue, conversion lanes orange, merge green, slot table purple, drain red,
+register set brown), other cells grey, pins black, the notch light grey.
+Fill and wires are not drawn.
 
-**The design is not signed off.** The flow in CI reaches placement and
-legalization. Scan stitching, the clock trees and global routing have run
-(run records "First clock trees and repair at both corners" and "First
-routing of the full block": +10.2 ps after the clock
-stage and +5.7 ps on the global routes at SS, no overflow), but detailed
-routing has not yet converged, so there is no GDS and no full `signoff` run
-yet.
+**The design is not signed off.** The whole flow has run to `make signoff`
+(run record "First whole sign-off run"). That run's router was stopped after
+its first pass, and its verdict was SIGNOFF FAIL, with misses in routing,
+DRC and LVS (from the unfinished route), hold on two scan inputs (-6.3 ps),
+setup in the capture mode (-53.8 ps), slew on 18 pins, IR drop (9.35%
+against 3%) and the figure record. Each stands in `signoff/pending` with
+its figure. A build whose router ran to convergence reached no router
+violations, but stopped at the fill before writing its database. It was
+started again and had not finished when this was written.
+
+The RTL is frozen (the plan, section RTL freeze). The outline at 46%
+utilization of the L is a bounding box of 183.6 by 131.76 um less a
+north-east notch of 73.44 by 58.32 um (inner corner at (110.16, 73.44)),
+19,908 um2 of die and 18,564 um2 of core, for 8,539 um2 of placed cells,
+taps and macros (macros 2,247 um2). A later RTL change needs a reason from a
+report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | WNS +45.5 ps, TNS 0 after placement, ideal clocks | run5 ("First routing of the full block"; run4 gave +49.9 before the pins moved onto tracks) |
-| cells | about 50,000 (limit 100,000) | 46,848 synthesized, 7,386 flip-flops | run4 ("Trial synthesis of the full RTL") |
-| utilization of the L | 46% at start | 45.7% at floorplan, 46.0% placed | run5 |
-| SLVT share | at most 28% of cells | 0% placed, 0.2% after the clock stage | run5, backend-clock |
-| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um after legalization and after the clock stage | run5, backend-clock |
+| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +13.1 ps at SS, extracted; capture: -53.8 ps (pending) | quick-route1 ("First whole sign-off run") |
+| hold at FF and every corner | 0 ps | -6.3 ps on two scan inputs (pending) | quick-route1 |
+| cells | about 50,000 (limit 100,000) | 46,848 synthesized, 53,685 placed at the end | run4, quick-route1 |
+| utilization of the L | 46% at start | 46.0% placed, 50.4% at the end | run5, quick-route1 |
+| SLVT share | at most 28% of cells | 0.3% (173 of 53,685) | quick-route1 |
+| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um after legalization, the clock stage and routing | quick-route1 |
+| port registers against the mean arrival | 5% of the period | 42.3 ps | quick-route1 |
+| scan | 16 chains within one flip-flop | 16 chains of 461 to 462, shift simulation passed | quick-route1 |
 | sector to slot SRAM | within 10 cycles | 9 at worst by construction; the RTL assertion held in every bench run | "First bench, coverage and mutant runs" |
-| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | bench run test=workload ("First bench, coverage and mutant runs") |
-| line and branch coverage | 90% each | 100% and 99.5% | "First bench, coverage and mutant runs" |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (3 survivors listed) | "First bench, coverage and mutant runs" |
-| hold at FF, IR drop, DRC, LVS | sign-off | not run yet | |
+| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | quick-route1 (bench run test=workload) |
+| line and branch coverage | 90% each | 100% and 99.5% | quick-route1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (3 survivors listed) | quick-route1 |
+| static IR drop | 3% per rail | 9.35% on VDD, 8.98% on VSS (pending) | quick-route1 |
+| DRC, LVS, router markers | none | 308, 675 shorts, 8,983 on a route stopped after one pass (pending); 0 router markers when left to converge | quick-route1, release-route1 |
 
 Run records are in runs/, each under its title, with the run table in
 runs/table.rst. Figures at placement use the platform's per-layer wire estimates. The SRAM
@@ -63,14 +77,20 @@ It runs the reference model's self-check, verifies the committed test
 cases and runs the four-state reset simulation (`make check-fourstate`), then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone took 12 minutes 44 seconds on this 15-core machine.
+the placed database. A clean clone took 13 minutes 44 seconds on this 15-core machine with THREADS=4.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make
 picture`. The back end continues with `make cts` (scan stitch, clock trees,
-repair), `make route`, `make final` (final database, netlist, DEF and GDS),
-`make check-scan` and `make signoff`, which runs every check of the `signoff`
-command and then our own; these take hours and run outside CI.
+repair), `make grt` (placement padding, global routing and repair), `make
+route` (detailed routing), `make final` (fill, final database, netlist, DEF
+and GDS), `make views` (SPEF, abstract LEF, netlist, constraints and a
+Liberty model for each corner), `make check-scan`, `make picture-final` and
+`make signoff`, which runs every check of the `signoff` command and then our
+own. These take hours (the detailed router alone 2 hours 38 minutes on 8
+threads) and run outside CI. `ROUTE_LAST_PASS=0` stops the router after its
+first pass, and `SIGNOFF_FLAGS=--record` writes the run's figures to
+`runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -81,9 +101,9 @@ command and then our own; these take hours and run outside CI.
 | model/ | bit-exact Python reference model and the generator of `tests/cases/` |
 | tests/cases/ | conversion vectors and the slot-memory mapping table, made by `model/generate_cases.py` |
 | doc/ | the plan (specification, floorplan and clocking), the interface, integration notes and the design review table |
-| constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | our Tcl flow (setup, synthesis, floorplan, macros and pins, power grid, placement, clock trees, routing, final views), the scan swap and stitch scripts, slice placement, the floorplan, slice, scan and four-state checks, and the picture script |
-| signoff/ | sign-off configuration and the specification's limits |
+| constraints/ | SDC for the `func`, `shift` and `capture` modes |
+| flow/ | our Tcl flow (setup, synthesis, floorplan, macros and pins, power grid, placement, clock trees, routing, final views), the scan swap and stitch scripts, slice placement, the floorplan, slice, scan and four-state checks, the picture script, and the hand-off views and timing models |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
 | runs/ | the run table and a record of each run that decided something |
 
 ## Own checks
@@ -91,15 +111,16 @@ command and then our own; these take hours and run outside CI.
 The `signoff` command makes every sign-off check. Our own scripts cover what
 it does not measure: `flow/check_floorplan.py` (utilization of the L, the
 notch kept free and blocked, pin sides, macro orientation and channels,
-routing layers, and the flow's `check_setup`, SDC, placement and power-grid
-checks), `flow/check_slices.py` (slice registers within 1 um of their
-sites), `flow/check_scan.py` (shift through every chain),
-`flow/check_fourstate.sh` (no control output unknown after reset, Icarus)
-and the model's `--check`. Each was seen to fail once on a bad input
-(run records "Flow checks on bad inputs" and "Capture-mode hold between
-clk and axi_clk"). The scan shift simulation,
-the skew check at port registers and the SLVT share check are not yet part
-of `make`; they join it with the clock tree and routing.
+routing layers and signal wires above M7, the SLVT share, and with
+`--routed` that every signal net has wires), `flow/check_slices.py` (slice
+registers within 1 um of their sites), `flow/check_scan.py` (chain count and
+balance, and a shift through every chain), `flow/check_fourstate.sh` (no
+control output unknown after reset, Icarus) and the model's `--check`. `make
+signoff` runs all of them on the final database. Each was seen to fail once
+on a bad input (run records "Flow checks on bad inputs" and "Capture-mode
+hold between clk and axi_clk"). Skew and insertion delay at the port
+registers are measured by the `signoff` command's clocks check, so we keep
+no script of our own for them.
 
 Besides `func` and `shift`, the sign-off configuration times a `capture`
 mode (scan enable low, both clocks from the tester without the divider's

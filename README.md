@@ -77,7 +77,7 @@ It runs the reference model's self-check, verifies the committed test
 cases and runs the four-state reset simulation (`make check-fourstate`), then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone took 13 minutes 44 seconds on this 15-core machine with THREADS=4.
+the placed database. A clean clone took 12 minutes 18 seconds on this 15-core machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make

@@ -1,7 +1,10 @@
 # Genzano-LFC implementation flow
 
 BUILD ?= build/genzano_lfc
-THREADS ?= 8
+# Every release stage runs on 8 threads: the detailed router repeats a result
+# exactly only at a fixed thread count, so the count is pinned here and is
+# part of the route stage's stamp. The environment does not change it.
+THREADS := 8
 ROUTE_LAST_PASS ?= 64
 export BUILD THREADS ROUTE_LAST_PASS
 
@@ -111,7 +114,7 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@grep -E "^(global route|after repair) " $(BUILD)/global_route.log
 
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
-	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP),$(ROUTE_LAST_PASS))
+	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP),$(ROUTE_LAST_PASS) threads $(THREADS))
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,route)

@@ -17,9 +17,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Each SRAM at full load
-[power.macro_mw]
-fakeregfile_128x64 = 2.5
+# No power is added to the SRAMs. Their Liberty already gives each 6.2 mW on
+# the RGBA8 workload, more than the 2.5 mW at full load that the
+# specification takes, and anything named here would come on top.
 
 # Clocks in functional mode
 [[timing.clock]]
@@ -34,10 +34,10 @@ modes = ["func"]
 period_ns = 1.778
 uncertainty_ns = [0.008, 0.027]
 
-# Scan shift at 200 MHz
+# Scan shift and capture from the tester at 200 MHz
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -73,10 +73,10 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Every port in shift, as the tester drives it
+# Every port in shift and capture, as the tester drives it
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
@@ -87,6 +87,12 @@ input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Outline at RTL freeze: the bounding box of the L at 46% utilization,
+# 183.6 by 131.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 24192
 
 # Sustained RGBA8 throughput at 16 lanes: one warp every 8 cycles, within 5%
 [[goal]]

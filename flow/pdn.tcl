@@ -13,13 +13,19 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # M5 and M6 carry the rows, M8 and M9 form the mesh and M9 gives the block
 # its supply pins. M7 is the top signal layer, so it gets only short straps
 # for the via stacks from M6 up to M8 (cut back after pdngen, below).
+# Most of the static drop was in spreading the current from the mesh's feed
+# points through M6 and M5, and in the M7 via stacks themselves, so the mesh
+# is at 10.8 um and M6 at twice the density of M5. M5 stays at the kit's
+# 5.4 um, because each M5 strap brings a via stack down to every rail, and
+# those stacks take M3 and M4 tracks at pin access.
 set strap_pitch 5.4
-set mesh_pitch 21.6
+set m6_pitch 2.7
+set mesh_pitch 10.8
 define_pdn_grid -name core -voltage_domains Core -pins $top_supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch $mesh_pitch -offset 2.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
@@ -50,7 +56,7 @@ pdngen
 # outside the pieces are removed.
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
-set reach [expr {round($strap_pitch / 2 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round($m6_pitch / 2 * [$block getDbUnitsPerMicron])}]
 foreach name {VDD VSS} {
   set mesh {}
   set straps {}

@@ -55,10 +55,58 @@ for {set index 0} {$index < 16} {incr index} {
   $buffer setPlacementStatus PLACED
 }
 
-# Scan enable tree and lockup latches
-# The stitch leaves each latch on top of its flop.
+# Scan enable tree by region
+# repair_design alone left leaf nets of scan_en up to 77 by 60 um, whose far
+# pins missed the slew limit once routed. The sinks are first split into
+# square tiles, each driven by a buffer at its sinks' centre, and
+# repair_design then builds the trunk to those buffers and splits any tile
+# that is still too heavy.
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable_net ""
+foreach term [[$scan_enable_port getNet] getITerms] {
+  if {[$term isInputSignal]} {
+    set scan_enable_net [[[$term getInst] findITerm Y] getNet]
+  }
+}
+if {$scan_enable_net eq ""} {
+  error "scan_en has no port buffer"
+}
+set tile [expr {round(16.2 * $dbu)}]
+set tiles [dict create]
+foreach term [$scan_enable_net getITerms] {
+  if {![$term isInputSignal]} continue
+  lassign [[$term getInst] getLocation] x y
+  dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $term
+}
+set tile_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+dict for {key sinks} $tiles {
+  set sum_x 0
+  set sum_y 0
+  foreach term $sinks {
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $tile_master scan_enable_tile_$index]
+  set tile_net [odb::dbNet_create $block scan_enable_tile_$index]
+  foreach term $sinks {
+    $term disconnect
+    $term connect $tile_net
+  }
+  [$buffer findITerm A] connect $scan_enable_net
+  [$buffer findITerm Y] connect $tile_net
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "scan_en: $index tiles of [expr {$tile / double($dbu)}] um"
+
+# Scan enable trunk and lockup latches
+# The stitch leaves each latch on top of its flop. The slew margin keeps the
+# scan enable's far pins under the limit once the routes are extracted.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 
 # SRAM clock pins off the tree

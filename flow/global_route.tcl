@@ -1,7 +1,7 @@
 # Global routing and repair on the global routes
 
 source [file join [file dirname [info script]] setup.tcl]
-load_design $build_dir/cts.odb {ss ff}
+load_design $build_dir/cts.odb {ss ff tt}
 source $platform_dir/setRC.tcl
 set_dont_use [concat $barred_cells {DFFHQN* ICG*}]
 set block [ord::get_db_block]
@@ -97,8 +97,25 @@ write_guides $build_dir/route.guide
 # again here. The changed and moved cells are routed again incrementally.
 estimate_parasitics -global_routing
 report_corners "global route"
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+
+# Capture-mode hold
+# In a capture cycle the tester drives axi_clk past the divider, so it loses
+# the source latency that func.sdc gives it. For hold between the two clocks
+# that is the only difference, since both rise together in either mode.
+set_clock_latency -source 0 [get_clocks axi_clk]
+report_corners "capture"
+repair_timing -hold -hold_margin 10
+set sdc_file [open $func_sdc]
+foreach line [split [read $sdc_file] \n] {
+  if {[regexp {^set_clock_latency -source} $line]} {
+    eval $line
+  }
+}
+close $sdc_file
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt

@@ -66,7 +66,10 @@ set macro_halo 1.0
 set drain_strip 10.0
 
 # Placement
-set place_density 0.62
+# At 0.62 the placer packed the logic into the west arm and left much of the
+# south arm empty, and the first detailed pass left 13,606 markers there. At
+# 0.50 the cells spread over the whole L, with about 48% in nine bins of ten.
+set place_density 0.50
 
 # Read the physical views or a database, and the timing views of some corners
 proc load_design {odb corner_list} {

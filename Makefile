@@ -16,7 +16,7 @@ OPENROAD_PYTHON := openroad -python -exit
 SETUP := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/genzano_lfc.toml
 
-.PHONY: synth floorplan place cts grt route final views check-floorplan check-fourstate check-scan signoff signoff-early picture picture-final ci clean FORCE
+.PHONY: synth floorplan place cts grt route eco final views check-floorplan check-fourstate check-scan signoff signoff-early picture picture-final ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -120,8 +120,17 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 	@grep -E "DRT-0199|^Design area" $(BUILD)/route.log | tail -n 2
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/finish.tcl flow/stream_gds.py $(SETUP))
+# Repair on the routed database with extracted parasitics, then an
+# incremental detailed route
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(SETUP) constraints/func.sdc,threads $(THREADS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	@grep -E "^(routed|func repaired|capture repaired|eco routed|eco:) " $(BUILD)/eco.log
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py $(SETUP))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
@@ -129,6 +138,7 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 views: $(BUILD)/views/genzano_lfc_ss.lib $(BUILD)/views/genzano_lfc_ff.lib $(BUILD)/views/genzano_lfc_tt.lib
 

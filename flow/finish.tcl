@@ -1,7 +1,7 @@
 # Fill, final database, netlist, DEF, GDS and layout picture
 
 source [file join [file dirname [info script]] setup.tcl]
-load_design $build_dir/route.odb {}
+load_design $build_dir/eco.odb {}
 
 # Fill
 # Plain fillers of every flavour, since each Vt needs its own implant.

@@ -1,0 +1,127 @@
+# Timing and slew repair on the routed database, with extracted parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+load_design $build_dir/route.odb {ss ff tt}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_dont_use [concat $barred_cells {DFFHQN* ICG*}]
+set block [ord::get_db_block]
+
+proc report_corners {stage} {
+  foreach corner {ss ff tt} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts [format "%s: %d slew, %d capacitance violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Pins of every signal net, with their cells' places
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend terms "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $terms]
+  }
+  return $signatures
+}
+
+# Extracted parasitics
+# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_start.spef
+foreach corner {ss ff tt} {
+  read_spef -corner $corner $build_dir/eco_start.spef
+}
+
+# Constraints as in the clock stage
+# scan_en is free, so the shift paths and the scan enable tree are repaired
+# too, and its setup is dropped as there.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+report_corners "routed"
+
+# Repair
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 5
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+report_corners "func repaired"
+
+# Capture-mode hold
+# In a capture cycle the tester drives axi_clk past the divider, so it loses
+# the source latency that func.sdc gives it. For hold between the two clocks
+# that is the only difference, since both rise together in either mode.
+set_clock_latency -source 0 [get_clocks axi_clk]
+report_corners "capture"
+repair_timing -hold -hold_margin 5
+report_corners "capture repaired"
+set sdc_file [open $func_sdc]
+foreach line [split [read $sdc_file] \n] {
+  if {[regexp {^set_clock_latency -source} $line]} {
+    eval $line
+  }
+}
+close $sdc_file
+report_corners "func again"
+
+# Legalization of new and resized cells only
+# Cells that kept their master are locked, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set after [net_signatures $block]
+set rerouted 0
+dict for {name terms} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/eco_antennas.rpt
+
+# Timing after the new routes
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_end.spef
+foreach corner {ss ff tt} {
+  read_spef -corner $corner $build_dir/eco_end.spef
+}
+report_corners "eco routed"
+
+write_db $build_dir/eco.odb

@@ -204,3 +204,5 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+include flow/handoff.mk

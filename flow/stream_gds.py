@@ -24,6 +24,11 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()  # noqa: F821
 options.lefdef_config.read_lef_with_def = False
 
+# Placement blockages
+# The notch's placement blockage would come out as a box on the PLACEMENT
+# BLOCKAGE layer (31/0) inside the notch, which the neighbour's bank owns.
+options.lefdef_config.produce_placement_blockages = False
+
 layout = pya.Layout()
 layout.read(in_def, options)  # noqa: F821
 top_cell = layout.cell(top)  # noqa: F821

@@ -1,4 +1,4 @@
-# Hand-off views of the final database: SPEF, abstract, netlist and constraints
+# Hand-off views of the final database: SPEF, abstract, netlists and constraints
 
 source [file join [file dirname [info script]] setup.tcl]
 set views_dir $build_dir/views
@@ -6,8 +6,9 @@ file mkdir $views_dir
 set spef $views_dir/$design.spef
 set abstract $views_dir/$design.lef
 set netlist $views_dir/$design.v
+set logical_netlist $views_dir/${design}_logical.v
 set modes {func shift capture}
-set views [list $spef $abstract $netlist {*}[lmap mode $modes {file join $views_dir $mode.sdc}]]
+set views [list $spef $abstract $netlist $logical_netlist {*}[lmap mode $modes {file join $views_dir $mode.sdc}]]
 
 # A tool that fails quietly must not leave an old view in place.
 foreach view $views {
@@ -15,8 +16,17 @@ foreach view $views {
 }
 
 # Parasitics
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+# ASAP7 has one set of extraction rules, and the sign-off extracts its slow,
+# fast and typical corners with that same file, so one SPEF serves every
+# corner. The via resistances are the kit's, which the database took from
+# setRC.tcl at placement. Without them the extraction would take every via as
+# a short. The kit gives none for V9, which only the supply mesh uses.
 load_design $build_dir/final.odb {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [regexp {^V[1-8]$} [$layer getName]] && [$layer getResistance] <= 0} {
+    error "[$layer getName] has no via resistance in the database"
+  }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
@@ -41,10 +51,11 @@ lassign [lindex $notch_boxes 0] notch_x notch_y
 
 # Abstract
 # With -bloat_occupied_layers the whole box obstructs every layer in use,
-# which would cover the notch and the write port pins on its edges. Each
-# layer's box is cut back to the L, as the register-file bank in the notch
-# must reach those pins. SIZE stays the box, because the ASAP7 technology LEF
-# has no OVERLAP layer to give the outline.
+# which would cover the notch and every pin. Each layer's box is cut back to
+# the L, as the register-file bank in the notch must reach the write port
+# pins on its edges, and a pocket one track wider than each pin is cut out of
+# its own layer, so that the router above can reach it. SIZE stays the box,
+# because the ASAP7 technology LEF has no OVERLAP layer to give the outline.
 write_abstract_lef -bloat_occupied_layers $abstract.box
 set box_file [open $abstract.box]
 set box_lines [split [read $box_file] \n]
@@ -56,8 +67,20 @@ proc microns {values} {
   return [lmap value $values {format %.11g [expr {double($value) / $dbu}]}]
 }
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set south_bar [microns [list [$die xMin] [$die yMin] [$die xMax] $notch_y]]
-set west_bar [microns [list [$die xMin] $notch_y $notch_x [$die yMax]]]
+set outline [odb::subtractSet [odb::newSetFromRect {*}$die_box] \
+  [odb::newSetFromRect $notch_x $notch_y [$die xMax] [$die yMax]]]
+set pockets [dict create]
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set pitch [$layer getPitch]
+      dict lappend pockets [$layer getName] [odb::newSetFromRect \
+        [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+        [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+    }
+  }
+}
 
 set lef_lines {}
 set in_obstructions 0
@@ -68,11 +91,18 @@ foreach line $box_lines {
     set in_obstructions 1
   } elseif {$in_obstructions && $line eq "  END"} {
     set in_obstructions 0
-  } elseif {$in_obstructions && [regexp {^\s*LAYER } $line]} {
+  } elseif {$in_obstructions && [regexp {^\s*LAYER (\S+) ;$} $line -> layer_name]} {
     incr layers
   } elseif {$in_obstructions && [regexp {^(\s*)RECT\s+(.*) ;$} $line -> indent corners]
             && [lmap value $corners {expr {round($value * $dbu)}}] eq $die_box} {
-    lappend lef_lines "${indent}RECT  [join $south_bar] ;" "${indent}RECT  [join $west_bar] ;"
+    set obstruction $outline
+    if {[dict exists $pockets $layer_name]} {
+      set obstruction [odb::subtractSet $outline [odb::orSets [dict get $pockets $layer_name]]]
+    }
+    foreach rect [odb::getRectangles $obstruction] {
+      set corners [microns [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+      lappend lef_lines "${indent}RECT  [join $corners] ;"
+    }
     incr cut
     continue
   }
@@ -89,11 +119,50 @@ set lef_file [open $abstract w]
 puts -nonewline $lef_file [join $lef_lines \n]
 close $lef_file
 
-# Netlist and constraints
+# Netlists
+# The first is the netlist that the sign-off reads. The second leaves out the
+# cells that have no signal pin (taps and fill), for simulation at the top.
+file copy -force $build_dir/final.v $netlist
+set physical_masters {}
+set physical_count 0
+set used [dict create]
+foreach inst [$block getInsts] {
+  dict incr used [[$inst getMaster] getName]
+}
+dict for {name count} $used {
+  set signal_pins 0
+  foreach term [[[ord::get_db] findMaster $name] getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins == 0} {
+    lappend physical_masters $name
+    incr physical_count $count
+  }
+}
+write_verilog -remove_cells $physical_masters $logical_netlist
+
+# Every logical instance in the second netlist, and no physical one
+set netlist_file [open $logical_netlist]
+set netlist_text [read $netlist_file]
+close $netlist_file
+set written [regexp -all -line {^\s+[A-Za-z_]\w*\s+\S+\s+\(} $netlist_text]
+set logical_count [expr {[llength [$block getInsts]] - $physical_count}]
+if {$written != $logical_count} {
+  error "logical netlist: $written instances written for $logical_count logical instances"
+}
+foreach name $physical_masters {
+  if {[string first $name $netlist_text] >= 0} {
+    error "logical netlist still holds $name"
+  }
+}
+puts "logical netlist: $logical_count instances, $physical_count taps and fillers ([join [lsort $physical_masters]]) left out"
+
+# Constraints
 # The committed constraints go as they are. They take the port budgets from
 # the built clock trees through /opt/signoff/sdc.tcl, so a reader sets
 # ::clock_tree_built to 1 before read_sdc.
-file copy -force $build_dir/final.v $netlist
 foreach mode $modes {
   file copy -force $root_dir/constraints/$mode.sdc $views_dir/$mode.sdc
 }

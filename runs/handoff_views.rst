@@ -1,0 +1,298 @@
+Hand-off views and their checks
+===============================
+
+``make handoff`` gathers the views that chip integration takes into
+``build/genzano_lfc/handoff/``, checks the abstract against the GDS and the
+timing models against the block, and writes ``SHA256SUMS`` last. It was run
+on a copy of the development database, the final database of quick-route1,
+whose router was stopped after its first pass (see "First whole sign-off
+run"). It was not run on a release database. ``final.odb``, ``final.v``,
+``final.def``, ``final.gds``, ``slices.tsv``, ``scan_chains.json`` and the
+stage stamps were copied into a scratch build folder, and make ran there
+with ``-o BUILD/final.odb``. The copied route stamp holds quick-route1's
+``ROUTE_LAST_PASS=0``, so without ``-o`` make would have routed the block
+again. Every run was held to four cores with ``taskset -c 0-3``.
+
+.. list-table:: The hand-off folder
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - made from
+   * - ``genzano_lfc.gds``
+     - ``final.gds``, streamed with fill by the finish stage
+   * - ``genzano_lfc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, cut back to the L with pin pockets
+   * - ``genzano_lfc.v``
+     - ``final.v``, the netlist that the sign-off reads
+   * - ``genzano_lfc_logical.v``
+     - the final database less its 308,050 taps and fillers (53,693 instances left)
+   * - ``genzano_lfc_ss.spef``, ``_ff``, ``_tt``
+     - one extraction with the kit's ``rcx_patterns.rules``
+   * - ``genzano_lfc_ss.lib``, ``_ff``, ``_tt``
+     - ``flow/timing_model.tcl``, one session for each corner
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - ``constraints/``, as signed off
+
+The sign-off extracts SS, FF and TT with the same rules file, and its three
+SPEF files of quick-route1 are identical. Our extraction equals its
+``SS.spef`` after the 11-line header, which differs only in its date, so
+each corner's file is a copy of the one extraction under the corner's name.
+The logical netlist is byte for byte the netlist that the sign-off's layout
+export writes from the same database.
+
+Abstract against the GDS
+------------------------
+
+``-bloat_occupied_layers`` obstructs the whole box on every layer in use,
+so the earlier abstract covered each pin with an obstruction of its own
+layer. A router at the top cannot reach such a pin, a known limit of that
+option in OpenROAD (DRT-0073, no access point). ``flow/views.tcl`` now also cuts a pocket one
+track wider than each pin out of that pin's layer. ``flow/check_abstract.py``
+on the abstract of quick-route1's ``make views`` and on the new one, each
+against the same GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier abstract
+     - new abstract
+   * - pin shapes under an obstruction of their own layer
+     - 265 on M4, 360 on M5, 265 on M6, 140 on M7, 18 on M9
+     - none
+   * - obstruction rectangles (M1 to M3, M8, implants)
+     - 2 a layer
+     - 2 a layer
+   * - obstruction rectangles on M4, M5, M6, M7, M9
+     - 2 a layer
+     - 516, 364, 514, 143, 23
+   * - pins and shapes equal in LEF and GDS
+     - 1,032 pins, 1,048 shapes
+     - 1,032 pins, 1,048 shapes
+
+The first run of ``make handoff`` stopped at the check::
+
+    outline: 183.6 by 131.76 um, notch 73.44 by 58.32 um from (110.16, 73.44), on 15 obstruction layers
+    pins: 1032 in the LEF, 1032 in the GDS, 1048 LEF shapes
+    sides: notch horizontal 281, notch vertical 264, south 219, supply 2, west 266
+    FAIL: GDS layer 31/0: 1 shapes in the notch
+    check_abstract: 1 failures
+
+The kit's KLayout technology turns on placement blockages in the DEF
+reader, so ``flow/stream_gds.py`` writes the placement blockage of the notch
+(from (108, 71.28) um to the north-east corner) as a box on layer 31/0,
+which the kit's layer table does not define. In the chip GDS that box would
+lie over the neighbour's register-file bank in every copy. The fix belongs
+to the finish stage (``options.lefdef_config.produce_placement_blockages =
+False`` in ``flow/stream_gds.py``) and was not made here. To run the rest of
+the target, layer 31/0 was deleted from the scratch copy of ``final.gds``
+with KLayout, and the later runs passed::
+
+    check_abstract: LEF and GDS agree
+
+The stream names each pin shape after its net and labels it with the pin's
+name. The four AXI4-Lite response outputs (``axi_bresp``, ``axi_rresp``)
+share one constant net, ``scan_out_0_constant``, so the check takes pin
+names from the labels. The notch is 40.0% of the width and 44.3% of the
+height, as the rows allow.
+
+Liberty models against the block
+--------------------------------
+
+``flow/compare_model.tcl`` reads each corner's model and times the final
+database at that corner with its SPEF and ``func.sdc``, as signed off. For
+each sampled arc it takes the block's worst path from or to the port and
+forms the figure that ``write_timing_model`` stores (data delay less
+capture clock delay plus setup, clock delay less data delay plus hold, or
+arrival at the port). The model's clock-to-output is read at the 5 fF load
+of ``func.sdc``. The figures below are in ps, and each difference is the
+block less the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - edge
+     - SS model
+     - SS block
+     - SS difference
+     - FF difference
+     - TT difference
+   * - ``l1_data[0]``
+     - setup
+     - rise
+     - -169.80
+     - -176.92
+     - -7.13
+     - 1.30
+     - -1.14
+   * - ``l1_data[0]``
+     - setup
+     - fall
+     - -167.04
+     - -173.75
+     - -6.72
+     - 1.38
+     - -0.99
+   * - ``l1_data[255]``
+     - setup
+     - rise
+     - -169.79
+     - -176.66
+     - -6.87
+     - 1.46
+     - -0.96
+   * - ``l1_valid``
+     - setup
+     - rise
+     - 26.18
+     - 14.82
+     - -11.36
+     - -1.35
+     - -4.39
+   * - ``wr_data[0]``
+     - clock to output
+     - rise
+     - 433.75
+     - 470.01
+     - 36.26
+     - 16.91
+     - 23.41
+   * - ``wr_data[0]``
+     - clock to output
+     - fall
+     - 429.67
+     - 467.54
+     - 37.87
+     - 17.20
+     - 24.00
+   * - ``wr_data[511]``
+     - clock to output
+     - rise
+     - 428.12
+     - 464.66
+     - 36.54
+     - 16.86
+     - 23.43
+   * - ``wr_valid``
+     - clock to output
+     - rise
+     - 444.93
+     - 486.63
+     - 41.70
+     - 18.97
+     - 27.17
+   * - ``scan_in[0]``
+     - hold
+     - rise
+     - 163.66
+     - 209.89
+     - 46.23
+     - 21.49
+     - 29.76
+   * - ``scan_in[0]``
+     - hold
+     - fall
+     - 197.10
+     - 242.74
+     - 45.64
+     - 21.39
+     - 29.52
+   * - ``scan_in[15]``
+     - hold
+     - rise
+     - 216.56
+     - 264.47
+     - 47.91
+     - 22.21
+     - 30.90
+
+The log of each corner holds all 16 rows and the timer's report of each
+rising path. The model leaves out by design what ``func.sdc`` adds around
+the block: ``write_timing_model`` sets the derates aside, and
+``flow/timing_model.tcl`` takes the BUFx4 drive off the clock ports. In the
+block's own report the clock reaches the ``clk`` pin 31.6 ps late at SS
+(27.5 ps early), and every cell and net carries 5% OCV. Both make hold and
+clock-to-output larger in the block, and the later capture clock offsets
+the OCV on setup. We did not break the differences down further. The
+corners keep their order (clock to output 434, 321 and 257 ps at SS, TT and
+FF), so a model of the wrong corner would stand out. Note that at the top
+the derates of the chip apply to the model's clock-to-output arcs, which
+are cell delays, but not to its setup and hold values, which are checks, so
+the model's hold values are about 46 ps optimistic at SS and 22 ps at FF
+against the block as signed off.
+
+Bad inputs
+----------
+
+Each check was run once on inputs made bad in the scratch folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``flow/check_abstract.py``
+     - ``wr_data[0]`` moved one M4 track north in the LEF
+     - ``FAIL: wr_data[0]: LEF [('M4', '(109.86 116.304 110.16 116.328)')], GDS [('M4', '(109.86 116.256 110.16 116.28)')]``, exit 1
+   * - ``flow/check_abstract.py``
+     - an M3 obstruction over the notch
+     - ``FAIL: M3: obstruction enters the notch near (110.16 73.44 183.6 131.76)``, exit 1
+   * - ``flow/check_abstract.py``
+     - a ``POLYGON`` statement in the obstructions
+     - ``cannot read the inputs: ...unparsed.lef:8310: unexpected 'POLYGON 0 0 1 0 1 1 0 1 ;' in obstruction``, exit 1
+   * - ``flow/check_abstract.py``
+     - a GDS that does not exist
+     - ``cannot read the inputs: ... Unable to open file``, exit 1
+   * - ``flow/compare_model.tcl``
+     - the SS model without the setup arc of ``l1_data[0]``
+     - ``FAIL: the model has no setup_rising arc from clk on l1_data[0]``, exit 1
+   * - ``flow/compare_model.tcl``
+     - text added after a closing brace of the TT model
+     - ``genzano_lfc_tt.lib:5001: unparsed line '} garbage'``, exit 1
+   * - ``flow/compare_model.tcl``
+     - the FF model cut in half
+     - ``genzano_lfc_ff.lib:14846: unparsed line 'index_1("1.44000, ...``, exit 1
+   * - ``flow/compare_model.tcl``
+     - no model file
+     - ``couldn't open ".../handoff/genzano_lfc_ss.lib"``, exit 1
+   * - instance count in ``flow/views.tcl``
+     - the tap cells kept in the logical netlist (a scratch copy of the script)
+     - ``logical netlist: 57175 instances written for 53693 logical instances``, exit 1
+
+Runs and what was not checked
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - GDS
+     - result
+     - time
+   * - 1
+     - quick-route1's ``final.gds``
+     - views and models built, stopped at ``check_abstract``
+     - 5 min 34 s
+   * - 2
+     - the same without layer 31/0
+     - passed, hand-off folder written
+     - 3 min 19 s
+   * - 3
+     - the same, with the final scripts
+     - passed, hand-off folder written
+     - 6 min 52 s
+   * - 4
+     - unchanged inputs
+     - nothing rebuilt
+     - 4 s
+
+A top-level router was not run against the pin pockets, since no design
+here instantiates the block. The comparison holds the differences to no
+bound, and only a missing or unreadable arc, or a path that is missing or
+unconstrained, fails it. On an unchanged ``final.gds`` the target stops at
+the abstract check until the stream leaves the placement blockage out.

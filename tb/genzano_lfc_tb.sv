@@ -213,6 +213,29 @@ module genzano_lfc_tb;
     endfunction
   endclass
 
+  // Words of a sector that passed the lookup, until slot memory has them all
+  class SectorWords;
+    Load load;
+    int index;
+    int accept_edge;
+    int last_edge;
+    int left;
+    bit timed;
+    bit late;
+    logic [3:0] pending [32];
+
+    function new();
+      load = null;
+      index = 0;
+      accept_edge = -1;
+      last_edge = -1;
+      left = 0;
+      timed = 1'b0;
+      late = 1'b0;
+      for (int t = 0; t < 32; t++) pending[t] = '0;
+    endfunction
+  endclass
+
   class AxiOp;
     bit write;
     logic [11:0] address;
@@ -342,6 +365,18 @@ module genzano_lfc_tb;
   write_t stalled_write = '0;
   Load finished_loads[$];
 
+  // Slot memory write port, as the macro models sample it
+  localparam int LATENCY_LIMIT = 10;
+  SectorWords words_in_flight[$];
+  logic [63:0] memory_data_before [8];
+  logic [3:0] reset_history = 4'hf;
+  int latency_worst = -1;
+  int latency_sectors = 0;
+  int latency_late = 0;
+  int latency_lost = 0;
+  string latency_worst_sector = "";
+  int memory_words_written = 0;
+
   // Model of the slot table
   Load model_slot[16];
   Load draining = null;
@@ -463,6 +498,8 @@ module genzano_lfc_tb;
       for (int select = 0; select < 8; select++) select_seen[d][select] = 1'b0;
     end
     enable_history.push_back('{axi_edge: -1000, low: 32'hffff_ffff, high: 32'h0000_1777});
+    for (int bank = 0; bank < 8; bank++) fakeregfile_128x64_probe::edges[bank] = 0;
+    fakeregfile_128x64_probe::enabled = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -727,6 +764,7 @@ module genzano_lfc_tb;
     taken_error = -1;
     taken_phases = decode_format(int'(load.format)).phases;
     taken_two_phase = int'(taken_phases == 2);
+    track_sector(load, sector.index);
   endfunction
 
   function automatic string write_difference(write_t seen, write_t expected);
@@ -808,6 +846,142 @@ module genzano_lfc_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Slot memory, at the write pins of the eight macros
+
+  // Thread pair p of source component c is in macro p XOR g(c)
+  function automatic int component_skew(int component);
+    case (component)
+      0: return 0;
+      1: return 4;
+      2: return 2;
+      default: return 6;
+    endcase
+  endfunction
+
+  // Words that a sector which passed the lookup must write. A disabled format
+  // writes zeros at the drain, so its words may reach slot memory but need not.
+  function automatic void track_sector(Load load, int index);
+    SectorWords words;
+    format_t format;
+    format = decode_format(int'(load.format));
+    words = new();
+    words.load = load;
+    words.index = index;
+    words.accept_edge = cycle;
+    words.timed = load.enabled;
+    for (int t = 0; t < 32; t++) begin
+      if (load.lane_mask[t] && (t * format.element_bytes) / 32 == index) begin
+        for (int c = 0; c < format.components; c++) begin
+          words.pending[t][c] = 1'b1;
+          words.left++;
+        end
+      end
+    end
+    if (words.left > 0) words_in_flight.push_back(words);
+  endfunction
+
+  function automatic void note_latency(SectorWords words);
+    int latency;
+    latency = words.last_edge - words.accept_edge;
+    latency_sectors++;
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+      latency_worst_sector = $sformatf("sector %0d of %s, handshake at edge %0d", words.index,
+                                       describe_load(words.load), words.accept_edge);
+    end
+  endfunction
+
+  // Write pins of the eight macros at the edge just passed. Each merge
+  // register is clock gated by its lane's valid, so the data pins of a word
+  // move only when that word is written. Reset opens every gate. It acts at
+  // the second edge after rst_n is sampled low, and what it loads shows one
+  // edge later, so the third edge after a low rst_n is left out.
+  function automatic void check_slot_memory();
+    logic [6:0] address;
+    logic [63:0] data;
+    logic [63:0] mask;
+    int slot;
+    int component;
+    int thread;
+    bit found;
+    SectorWords words;
+    SectorWords keep [$];
+    reset_history = {reset_history[2:0], !rst_n};
+    for (int bank = 0; bank < 8; bank++) begin
+      if (fakeregfile_128x64_probe::edges[bank] != cycle) begin
+        fail($sformatf("slot memory bank %0d: the macro model saw %0d edges, the bench %0d", bank,
+                       fakeregfile_128x64_probe::edges[bank], cycle));
+      end
+      data = fakeregfile_128x64_probe::write_data[bank];
+      mask = fakeregfile_128x64_probe::write_mask[bank];
+      if (!clk_power_on && !reset_history[3]) begin
+        for (int word = 0; word < 2; word++) begin
+          if (data[32 * word +: 32] !== memory_data_before[bank][32 * word +: 32] &&
+              !(fakeregfile_128x64_probe::write_enable[bank] && &mask[32 * word +: 32])) begin
+            fail($sformatf("slot memory bank %0d: data pins of word %0d changed with no write of that word", bank, word));
+          end
+        end
+      end
+      memory_data_before[bank] = data;
+    end
+    if (clk_power_on) return;
+
+    // Each written word belongs to a sector in flight. A macro whose two lanes
+    // have no result in a phase is not written at all.
+    for (int bank = 0; bank < 8; bank++) begin
+      if (fakeregfile_128x64_probe::write_enable[bank]) begin
+        address = fakeregfile_128x64_probe::write_address[bank];
+        mask = fakeregfile_128x64_probe::write_mask[bank];
+        if (mask == 64'd0) fail($sformatf("slot memory bank %0d: written with every mask bit low", bank));
+        slot = int'(address[6:3]);
+        component = int'(address[2:1]);
+        for (int word = 0; word < 2; word++) begin
+          if (mask[32 * word +: 32] != 32'd0) begin
+            thread = 16 * int'(address[0]) + 2 * (bank ^ component_skew(component)) + word;
+            found = 1'b0;
+            foreach (words_in_flight[i]) begin
+              words = words_in_flight[i];
+              if (!found && words.load.slot == slot && words.pending[thread][component]) begin
+                words.pending[thread][component] = 1'b0;
+                words.left--;
+                words.last_edge = cycle;
+                found = 1'b1;
+              end
+            end
+            memory_words_written++;
+            if (!found) begin
+              fail($sformatf("slot memory bank %0d address 0x%02h word %0d (slot %0d, thread %0d, component %0d) is no sector's",
+                             bank, address, word, slot, thread, component));
+            end
+          end
+        end
+      end
+    end
+
+    // Sectors complete, late, or lost. A late sector stays in flight for a
+    // while, so that its words still find it and its latency is known.
+    foreach (words_in_flight[i]) begin
+      words = words_in_flight[i];
+      if (words.left == 0) begin
+        if (words.timed) note_latency(words);
+      end else if (!words.late && cycle - words.accept_edge >= LATENCY_LIMIT) begin
+        if (words.timed) begin
+          fail($sformatf("sector latency: sector %0d of %s, handshake at edge %0d, has %0d words not in slot memory at edge %0d (limit %0d edges)",
+                         words.index, describe_load(words.load), words.accept_edge, words.left, cycle, LATENCY_LIMIT));
+          latency_late++;
+          words.late = 1'b1;
+          keep.push_back(words);
+        end
+      end else if (words.late && cycle - words.accept_edge >= 4 * LATENCY_LIMIT) begin
+        latency_lost++;
+      end else begin
+        keep.push_back(words);
+      end
+    end
+    words_in_flight = keep;
+  endfunction
+
   function automatic void clk_domain_reset();
     int busy;
     busy = 0;
@@ -837,6 +1011,7 @@ module genzano_lfc_tb;
     end
     due_edge.delete();
     due_kind.delete();
+    words_in_flight.delete();
     counter_blind_until = cycle;
     clk_settle = cycle + 12;
     status_settle = cycle + 12;
@@ -854,6 +1029,7 @@ module genzano_lfc_tb;
     desc_taken = desc_valid && s_desc_ready;
     sector_taken = l1_valid && s_l1_ready;
     update_counters();
+    check_slot_memory();
     if (clk_power_on && (l1_valid || desc_valid)) begin
       fail("stimulus: l1_valid or desc_valid before the power-on reset acted");
     end
@@ -1516,8 +1692,9 @@ module genzano_lfc_tb;
       stop_requested = 1'b1;
     end
     if (stop_requested) begin
+      report_latency();
       $display("BENCH FAIL %0d failures in test %s", failures, test_name);
-      $finish;
+      $fatal(1, "%0d failures in test %s", failures, test_name);
     end
   end
 
@@ -1526,8 +1703,9 @@ module genzano_lfc_tb;
     #300us;
     fail("watchdog: the run did not finish within 1 ms of simulated time");
     dump_state();
+    report_latency();
     $display("BENCH FAIL watchdog in test %s", test_name);
-    $finish;
+    $fatal(1, "watchdog in test %s", test_name);
   end
 
   // ---------------------------------------------------------------------------
@@ -1806,6 +1984,16 @@ module genzano_lfc_tb;
     while (clk_phase != PHASE_OPEN || axi_phase != PHASE_OPEN) @(negedge clk);
   endtask
 
+  // One line for every run, also a failing one
+  function automatic void report_latency();
+    string worst;
+    worst = (latency_sectors == 0) ? "none" : $sformatf("%0d", latency_worst);
+    if (latency_lost > 0) worst = $sformatf("over %0d", 4 * LATENCY_LIMIT);
+    $display("sector latency: worst %s, limit %0d edges, %0d sectors, %0d late, %0d never written, %0d slot memory words%s",
+             worst, LATENCY_LIMIT, latency_sectors, latency_late, latency_lost, memory_words_written,
+             (latency_sectors == 0) ? "" : {" (first worst: ", latency_worst_sector, ")"});
+  endfunction
+
   task automatic finish_run();
     wr_ready_mode = READY_HIGH;
     wait_quiet();
@@ -1814,8 +2002,10 @@ module genzano_lfc_tb;
              axi_reads_checked);
     $display("errors made: desc_busy %0d, sector_idle %0d, sector_unexpected %0d, sector_duplicate %0d, format_disabled %0d",
              error_total[0], error_total[1], error_total[2], error_total[3], error_total[4]);
+    report_latency();
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures in test %s", failures, test_name);
+    if (failures > 0) $fatal(1, "%0d failures in test %s", failures, test_name);
     $finish;
   endtask
 
@@ -2109,6 +2299,7 @@ module genzano_lfc_tb;
     Load load;
     Load first;
     Load held [$];
+    Load short_loads [$];
     AxiOp op;
     int slots_busy;
     background_reads = 1'b1;
@@ -2172,6 +2363,24 @@ module genzano_lfc_tb;
     // A load in every slot; the format enables kept their values
     for (int s = 0; s < 16; s++) issue(new_load(random_enabled_code(), random_mask(), 12'($urandom), s));
     issue(new_load('h09, 32'hffff_ffff, SWIZZLE_RGBA));
+    wait_quiet();
+    check_counters();
+
+    // Shortest reset, three edges low, while every lane converts. The gated
+    // banks come out of it holding different data, which their gates must
+    // then keep.
+    short_loads.delete();
+    for (int i = 0; i < 6; i++) begin
+      load = new_load('h08, 32'hffff_ffff, SWIZZLE_RGBA);
+      issue(load);
+      short_loads.push_back(load);
+    end
+    while (short_loads[0].first_sector_cycle < 0) @(negedge clk);
+    wait_cycles(6);
+    clk_reset_request = 1'b1;
+    clk_release_request = 1'b1;
+    while (clk_phase != PHASE_OPEN) @(negedge clk);
+    for (int i = 0; i < 6; i++) issue(new_load('h08, 32'hffff_ffff, SWIZZLE_RGBA));
     wait_quiet();
     check_counters();
     check_register(ADDRESS_ENABLE_LO, 32'hffff_fdff);

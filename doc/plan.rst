@@ -586,6 +586,12 @@ macro's merge registers and the drain registers. They are instances of
 enable is the bank's enable or its domain's reset and whose test enable is
 ``scan_en``. Every gate is therefore open during shift and during reset.
 
+``scan_en`` reaches every scan flop and every clock gate, so its tree is
+built by region. The flow splits the sinks into square tiles of 16.2 um,
+drives each tile from its own buffer at the centre of its sinks, and then
+lets repair build the trunk to those buffers. Repair alone left leaf nets
+up to 77 by 60 um, whose far pins missed the slew limit once routed.
+
 
 Clocks
 ------
@@ -609,8 +615,9 @@ Clocks
        every other ``clk`` edge
    * - both
      - 5 ns
-     - shift
-     - the tester, with ``scan_en`` at 1
+     - shift, capture
+     - the tester, with ``scan_en`` at 1 in shift and 0 in capture, and
+       ``axi_clk`` past the divider
 
 No clock is asynchronous. Every clock has 27 ps of setup and 8 ps of hold
 uncertainty. The divider delays ``axi_clk`` against ``clk`` by a
@@ -646,6 +653,16 @@ is held for a whole ``axi_clk`` cycle, two ``clk`` cycles, and a counter
 clear is turned into a pulse of one ``clk`` cycle on the ``clk`` side. Hold
 on paths from ``clk`` to ``axi_clk`` loses the late source latency, which
 the sign-off timing at FF checks.
+
+In a scan capture cycle the tester drives ``axi_clk`` past the divider, so
+the source latency is gone, and hold from ``axi_clk`` to ``clk`` loses the
+early figure. The ``capture`` mode times that case, with both clocks at 200
+MHz and every port at 40% of the period. Hold repair must see it too. After
+routing, the ECO stage extracts parasitics and repairs slew, setup and hold
+in ``func``, then sets the source latency of ``axi_clk`` to 0 and repairs
+hold again. It then legalizes only the new and resized cells and routes
+again only the nets whose pins changed. Until a sign-off run passes hold in
+``capture``, the integration notes allow one clock per capture cycle.
 
 
 Floorplan
@@ -726,10 +743,45 @@ the SRAM data pins, and the tool places the other logic around them. A check
 holds each of these registers within 1 um of its site after legalization and
 after clock tree synthesis.
 
-Signals route up to M7. The grid has M1 and M2 rails, M5 and M6 straps,
-short M7 straps for the via stacks, and an M8 and M9 mesh whose M9 straps are
-the block's supply pins. The macro rows get their own M5 straps over their
-M4 supply pins.
+Global placement aims at a density of 0.50. We started at 0.62, where the
+placer packed the logic into the west arm and left much of the south arm
+empty, and the first detailed routing pass left 13,606 markers there. At
+0.50 the cells spread over the whole L.
+
+Signals route up to M7, and M8 and M9 carry only the power grid.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - layer
+     - pitch for each net
+     - role
+   * - M1, M2
+     - 0.54 um
+     - rails along every row
+   * - M5
+     - 5.4 um
+     - straps, each with a via stack down to every rail
+   * - M6
+     - 2.7 um
+     - straps, twice as dense as M5, which spread the current from the
+       mesh
+   * - M7
+     - 10.8 um
+     - short pieces under each M8 strap, reaching half an M6 pitch past
+       it, which carry the via stacks from M6 up to the mesh
+   * - M8, M9
+     - 10.8 um
+     - the mesh, whose M9 straps are the block's supply pins
+   * - M5 over the macros
+     - 2.16 um
+     - straps over the macros' M4 supply stripes, meeting the M6 straps of
+       the core grid
+
+M7 is the top signal layer, so the grid uses it only for the via stacks, and
+the rest of M7 stays free for signals. Section IR drop below explains the
+pitches.
 
 
 Sizes and margins
@@ -924,27 +976,84 @@ IR drop
 ~~~~~~~
 
 Static IR drop is judged at the typical corner, 0.7 V, so the 3% limit is
-21 mV on each of VDD and VSS. The block is hardened flat and fed at its own
-M9 pins, so the whole 21 mV is ours, and the chip's grid above those pins
-keeps its own share. The macros draw 2.5 mW each, 20 mW in all, and we plan
-on about 20 mW for the cells at full RGBA8 load (to be replaced by the power
-run). That is about 57 mA per rail. The macro groups are the hot spots, 14 mA
-each in 58 by 34 um.
+21 mV on each of VDD and VSS. The drop inside the block, from its M9 pins to
+the cell rails, and the drop of the chip's grid above those pins add up, so
+the limit is shared between the two levels. We keep 14 mV of each rail for
+the block and leave 7 mV to the chip.
+
+The power run of quick-route1 gives 77.0 mW at the RGBA8 workload, of which
+27.5 mW is in the cells and 49.5 mW in the macros by the macro's Liberty
+(6.2 mW each, more than the 2.5 mW at full load that the specification
+takes). That is about 110 mA per rail. The macro groups are the hot spots,
+about 35 mA each in 58 by 34 um. The sign-off of quick-route1 reported 97.0
+mW, because the limits then added 2.5 mW to each macro on top of its
+Liberty power. They no longer do.
+
+On the grid it was built with (a 21.6 um mesh and M5 and M6 straps at 5.4
+um), quick-route1 dropped 65.4 mV on VDD (9.35%) at sign-off. We redesigned
+the grid with OpenROAD's own solver, run on the clock-tree database with the
+per-instance power of that run (run record "Grid redesign for static IR
+drop"). Shorting the layers from the top down splits the old grid's VDD drop
+at 77 mW as follows, next to the budget that this plan first gave each part
+for about 40 mW.
+
+.. list-table:: Where the drop was, old grid, VDD
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part of the path
+     - first budget (mV)
+     - measured (mV)
+   * - M9 and M8 mesh from the supply pins
+     - 4
+     - 0.5
+   * - M7 via stacks
+     - 6 for these three
+     - 17.5
+   * - M6 straps
+     -
+     - 18.0
+   * - M5 straps
+     -
+     - 7.9
+   * - below M5, rails and their vias
+     - 11
+     - 7.2
+   * - total
+     - 21
+     - 51.1
+
+The mesh costs almost nothing and the rails less than we budgeted. Most of
+the drop is in the M7 via stacks, which stood only where a 21.6 um M7 column
+met a 21.6 um M8 row, and in the M6 and M5 straps that spread their current.
+The built grid therefore has its mesh and M7 via stacks at 10.8 um and M6 at
+2.7 um, and the same study estimates it at 10.0 mV on VDD and 12.5 mV on VSS
+(1.4% and 1.8%). Halving the M5 pitch as well would reach about 6 mV, but
+every M5 strap brings a via stack down to each rail, and those stacks take
+the M3 and M4 tracks that pin access needs.
 
 .. list-table:: IR-drop budget per rail
    :header-rows: 1
-   :widths: 70 30
+   :widths: 44 14 42
 
-   * - part of the path
-     - mV
-   * - M9 and M8 mesh from the supply pins
-     - 4
-   * - M7 via stacks and the M5 and M6 straps
-     - 6
-   * - M2 and M1 rails with their vias
-     - 11
+   * - level
+     - budget (mV)
+     - figure (mV)
+   * - chip's grid above our M9 pins
+     - 7
+     - the chip's own
+   * - block, from its M9 pins to the cell rails
+     - 14
+     - 10.0 on VDD and 12.5 on VSS, estimated on the clock-tree database
    * - total
      - 21
+     -
+
+The estimate tracked the sign-off closely on the old grid (51.1 mV, where
+quick-route1's sign-off figure scaled to 77 mW is 52 mV), but the figure
+that counts is the sign-off's own on the routed block. It comes from the
+sign-off run of the release build, and it replaces the estimate in this
+table when that run is made.
 
 SRAM hold
 ~~~~~~~~~

@@ -55,8 +55,10 @@ report_corners "routed"
 # Repair
 set before [net_signatures $block]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
@@ -99,16 +101,60 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires
+# So do the nets of every cell within a micron of a new, resized or moved
+# one, because the router can find a neighbour's pin with no access point
+# left (DRT-1231) and stop, on a net that the repair did not touch.
 set after [net_signatures $block]
-set rerouted 0
+set stale [dict create]
 dict for {name terms} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    dict set stale $name 1
   }
+}
+set margin [$block getDbUnitsPerMicron]
+set tile [expr {10 * $margin}]
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    dict lappend changed [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}] $area
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set nearby {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {[$box xMin] / $tile + $dx}],[expr {[$box yMin] / $tile + $dy}]
+      if {[dict exists $changed $key]} {
+        lappend nearby {*}[dict get $changed $key]
+      }
+    }
+  }
+  foreach area $nearby {
+    lassign $area left bottom right top
+    if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set stale [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $stale] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt

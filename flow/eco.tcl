@@ -83,6 +83,23 @@ foreach line [split [read $sdc_file] \n] {
 close $sdc_file
 report_corners "func again"
 
+# Routed database kept when nothing changed
+# The detailed router's first pass over a routed database costs more than a
+# whole route here (run record "Converged route and the first ECO"), so a
+# repair that changed no cell leaves the routed database as it is.
+set changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changes
+  }
+}
+if {$changes == 0} {
+  puts "eco: no cell added or resized, routed database kept"
+  write_db $build_dir/eco.odb
+  exit
+}
+
 # Legalization of new and resized cells only
 # Cells that kept their master are locked, so that their wires stay valid.
 set locked {}

@@ -139,3 +139,48 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 8,983 router markers, 308 deck markers
      - 9,252
 
+   * - release-route2
+     - Converged route and the first ECO (converged_route), first floorplan at 41f0a8e, 8 threads
+     - detailed route converged in 2 h 34 min; routing, drc and lvs passed
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers, 0 deck markers
+     - 9,354
+   * - eco-old1
+     - Converged route and the first ECO (converged_route), on release-route2's routed database, 4 threads
+     - ECO repair on extracted parasitics; its detailed route stopped unfinished
+     - +11.9 (extracted)
+     - 0
+     - -5.7 to +5.1 (FF), capture -2.0 to +5.1
+     - 
+     - 
+     - 
+   * - v55
+     - Placement spread and routing time (place_spread), density 0.55, 4 threads
+     - global route, repaired
+     - +7.1 (global routes)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 
+     - 
+   * - v50
+     - Placement spread and routing time (place_spread), density 0.50, 4 threads
+     - global route, repaired
+     - +5.1 (global routes)
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 
+     - 
+   * - rel2
+     - Placement spread and routing time (place_spread), release build of bac8797 from a clean checkout, 8 threads
+     - detailed route, not finished when this was written
+     - -0.1 (global routes, after capture repair)
+     - -0.1
+     - +0.5 (FF)
+     - 0
+     - 14,125 router markers after the first pass
+     - 

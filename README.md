@@ -13,53 +13,72 @@ notch holds the neighbouring register-file bank.
 
 ![Final layout](doc/images/final.png)
 
-The picture is the final database of quick-route1 (made by `make
-picture-final` with `flow/layout_picture.py`): macros dark grey with their
-pin edge in yellow, registers coloured by unit (sector input cyan, shuffle
-blue, conversion lanes orange, merge green, slot table purple, drain red,
-register set brown), other cells grey, pins black, the notch light grey.
-Fill and wires are not drawn.
+The picture is the final database of release-route2, the first floorplan
+routed to convergence (made by `flow/layout_picture.py`, as `make
+picture-final` does): macros dark grey with their pin edge in yellow,
+registers coloured by unit (sector input cyan, shuffle blue, conversion
+lanes orange, merge green, slot table purple, drain red, register set
+brown), other cells grey, pins black, the notch light grey. Fill and wires
+are not drawn. The current floorplan spreads the logic over the whole L
+(doc/images/placed.png, run rel2).
 
-**The design is not signed off.** The whole flow has run to `make signoff`
-(run record "First whole sign-off run"). That run's router was stopped after
-its first pass, and its verdict was SIGNOFF FAIL, with misses in routing,
-DRC and LVS (from the unfinished route), hold on two scan inputs (-6.3 ps),
-setup in the capture mode (-53.8 ps), slew on 18 pins, IR drop (9.35%
-against 3%) and the figure record. Each stands in `signoff/pending` with
-its figure. A build whose router ran to convergence reached no router
-violations, but stopped at the fill before writing its database. It was
-started again and had not finished when this was written.
+**The design is not signed off.** The last whole sign-off run is
+quick-route1 (run record "First whole sign-off run", commit c056a3d), whose
+router was stopped after its first pass. Its verdict was SIGNOFF FAIL with
+misses in routing, DRC and LVS, hold on two scan inputs, setup in the
+former capture mode, slew on 18 pins, IR drop and the figure record. Each
+stands in `signoff/pending` with its figure and with what later runs showed:
+
+- Routing, DRC and LVS all passed on the first floorplan once the router
+  converged (release-route2, run record "Converged route and the first
+  ECO").
+- The hold and slew misses were repaired on extracted parasitics by the new
+  ECO stage (eco-old1), but its incremental detailed route did not finish,
+  so no routed database carries those repairs yet.
+- The power grid was redesigned for IR drop (run record "Grid redesign for
+  static IR drop"). The flow's own estimate reads 1.4% on VDD and 1.8% on
+  VSS at 77 mW, against 7.3% for the old grid. The sign-off figure is not
+  in yet.
+- The capture mode now runs at the tester's 200 MHz and has not been timed
+  by a sign-off run since.
+
+The release build of the current floorplan (rel2, from a clean checkout of
+bac8797 on 8 threads) was still in detailed routing when this was written,
+with 14,125 markers after the first pass. No release has been made.
 
 The RTL is frozen (the plan, section RTL freeze). The outline at 46%
 utilization of the L is a bounding box of 183.6 by 131.76 um less a
 north-east notch of 73.44 by 58.32 um (inner corner at (110.16, 73.44)),
 19,908 um2 of die and 18,564 um2 of core, for 8,539 um2 of placed cells,
-taps and macros (macros 2,247 um2). A later RTL change needs a reason from a
-report, a review finding or a failing test, given in its commit.
+taps and macros (macros 2,247 um2). The die area is a goal of the limits
+(at most 24,192 um2, the bounding box). A later RTL change needs a reason
+from a report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
-| target | limit | result | run |
+| target | limit | result | run (commit) |
 |---|---|---|---|
-| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +13.1 ps at SS, extracted; capture: -53.8 ps (pending) | quick-route1 ("First whole sign-off run") |
-| hold at FF and every corner | 0 ps | -6.3 ps on two scan inputs (pending) | quick-route1 |
+| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +13.1 ps at SS, extracted; +11.9 ps on the converged route | quick-route1 (c056a3d), eco-old1 (bac8797) |
+| hold at FF and every corner | 0 ps | -6.3 ps on two scan inputs (pending); +5.1 ps after the ECO repair, not yet routed | quick-route1, eco-old1 |
+| capture mode at 200 MHz | 0 ps | not yet timed at 200 MHz; capture hold -2.0 ps before and +5.1 ps after the ECO repair | eco-old1 |
 | cells | about 50,000 (limit 100,000) | 46,848 synthesized, 53,685 placed at the end | run4, quick-route1 |
-| utilization of the L | 46% at start | 46.0% placed, 50.4% at the end | run5, quick-route1 |
+| utilization of the L | 46% at start | 46.2% placed, 50.4% at the end | rel2 (bac8797), quick-route1 |
 | SLVT share | at most 28% of cells | 0.3% (173 of 53,685) | quick-route1 |
 | slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um after legalization, the clock stage and routing | quick-route1 |
 | port registers against the mean arrival | 5% of the period | 42.3 ps | quick-route1 |
 | scan | 16 chains within one flip-flop | 16 chains of 461 to 462, shift simulation passed | quick-route1 |
-| sector to slot SRAM | within 10 cycles | 9 at worst by construction; the RTL assertion held in every bench run | "First bench, coverage and mutant runs" |
+| sector to slot SRAM | within 10 cycles | 9 at worst, measured at the macro write port on RTL and on both netlists | run record "Bench checks at the slot memory write port" (07b07be) |
 | RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | quick-route1 (bench run test=workload) |
-| line and branch coverage | 90% each | 100% and 99.5% | quick-route1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (3 survivors listed) | quick-route1 |
-| static IR drop | 3% per rail | 9.35% on VDD, 8.98% on VSS (pending) | quick-route1 |
-| DRC, LVS, router markers | none | 308, 675 shorts, 8,983 on a route stopped after one pass (pending); 0 router markers when left to converge | quick-route1, release-route1 |
+| line and branch coverage | 90% each | 100% and 99.5% | "Bench checks at the slot memory write port" |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (2 survivors listed) | "Bench checks at the slot memory write port" |
+| static IR drop | 3% per rail | 9.35% and 8.98% (pending); 1.4% and 1.8% estimated for the new grid | quick-route1, "Grid redesign for static IR drop" |
+| DRC, LVS, router markers | none | 0 deck markers, no short or open, 0 router markers | release-route2 (41f0a8e) |
+| detailed routing time | under an hour on 8 threads | 2 h 34 min (release-route2); the spread placement did not lower the first pass's markers (14,125) | release-route2, rel2 |
 
 Run records are in runs/, each under its title, with the run table in
-runs/table.rst. Figures at placement use the platform's per-layer wire estimates. The SRAM
-has only a typical timing view, so every figure that involves its pins is an
-estimate.
+runs/table.rst. Figures at placement use the platform's per-layer wire
+estimates. The SRAM has only a typical timing view, so every figure that
+involves its pins is an estimate.
 
 ## Building and testing
 
@@ -74,23 +93,35 @@ The test command, which `.ci/run` calls on every landing:
     make ci
 
 It runs the reference model's self-check, verifies the committed test
-cases and runs the four-state reset simulation (`make check-fourstate`), then `signoff run signoff/genzano_lfc.toml --only
+cases and runs the four-state reset simulation (`make check-fourstate`),
+then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone took 12 minutes 18 seconds on this 15-core machine.
+the placed database. A clean clone of 827911b took 13 minutes 47 seconds on
+this 15-core machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make
-picture`. The back end continues with `make cts` (scan stitch, clock trees,
-repair), `make grt` (placement padding, global routing and repair), `make
-route` (detailed routing), `make final` (fill, final database, netlist, DEF
-and GDS), `make views` (SPEF, abstract LEF, netlist, constraints and a
-Liberty model for each corner), `make check-scan`, `make picture-final` and
-`make signoff`, which runs every check of the `signoff` command and then our
-own. These take hours (the detailed router alone 2 hours 38 minutes on 8
-threads) and run outside CI. `ROUTE_LAST_PASS=0` stops the router after its
-first pass, and `SIGNOFF_FLAGS=--record` writes the run's figures to
-`runs/signoff.csv`.
+picture`. The back end continues with `make cts` (scan stitch, scan enable
+tiles, clock trees, repair), `make grt` (placement padding, global routing,
+repair of slew, setup, hold and capture-mode hold), `make route` (detailed
+routing), `make eco` (repair on the routed database with extracted
+parasitics, then an incremental detailed route), `make final` (fill, final
+database, netlist, DEF and GDS), `make views` (SPEF, abstract LEF, both
+netlists, constraints and a Liberty model for each corner), `make
+check-scan`, `make picture-final` and `make signoff`, which runs every check
+of the `signoff` command and then our own. `make handoff` gathers the
+hand-off views in one folder after checking the abstract against the GDS
+and the Liberty models against the block's own timing.
+
+Every stage runs on 8 threads, pinned in the Makefile, because the detailed
+router repeats a result exactly only at a fixed thread count. On this
+machine, synthesis to global routing takes about 35 minutes (rel2) and the
+detailed router 2 hours 34 minutes (release-route2). The incremental
+detailed route of the ECO stage has not finished in any run yet (run record
+"Converged route and the first ECO"). These run outside CI.
+`ROUTE_LAST_PASS=0` stops the router after its first pass, and
+`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -123,6 +154,16 @@ registers are measured by the `signoff` command's clocks check, so we keep
 no script of our own for them.
 
 Besides `func` and `shift`, the sign-off configuration times a `capture`
-mode (scan enable low, both clocks from the tester without the divider's
-delay), because hold between the two clocks differs there
-(run record "Capture-mode hold between clk and axi_clk").
+mode: scan enable low, both clocks from the tester at 200 MHz without the
+divider's delay, and every port at the shift budget. It exists for hold
+between the two clocks, which differs there (run record "Capture-mode hold
+between clk and axi_clk"), and the flow repairs that hold at global route
+and in the ECO stage.
+
+`flow/check_abstract.py` (the abstract against the GDS: pins, sides,
+layers and the L) and `flow/compare_model.tcl` (sampled arcs of each
+Liberty model against the block's own timing) run in `make handoff`, and
+each was seen to fail on bad inputs (run record "Hand-off views and their checks").
+`flow/ir_estimate.tcl` estimates the static drop of a placed database to
+design the grid, and `flow/integration_figures.py` writes the generated
+tables of the integration notes from a build's sign-off run.

@@ -97,8 +97,8 @@ cases and runs the four-state reset simulation (`make check-fourstate`),
 then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone of 827911b took 13 minutes 47 seconds on
-this 15-core machine.
+the placed database. A clean clone of 6dcf7f1 took 15 minutes 52 seconds on
+this 15-core machine, with a detailed route running beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make

@@ -88,7 +88,7 @@ dict for {key sinks} $tiles {
     incr sum_x $x
     incr sum_y $y
   }
-  set buffer [odb::dbInst_create $block $tile_master scan_enable_tile_$index]
+  set buffer [odb::dbInst_create $block $tile_master scan_enable_buffer_$index]
   set tile_net [odb::dbNet_create $block scan_enable_tile_$index]
   foreach term $sinks {
     $term disconnect

@@ -65,7 +65,10 @@ cell density but added 9% of wire, and M2 demand rose by the same 15% as
 the markers fell short of falling. Most markers are between pins of
 neighbouring cells and the wires that reach them, which the one-site
 padding already spaced, so the density of whole bins was not their cause.
-The target of under 5,000 markers after the first pass and under an hour of
-detailed routing was not met. The next attempt should take demand off M2
+The router then converged in seven passes (1,821, 1,252, 39, 4, 4 and 0
+markers) in 2 hours 46 minutes, against 2 hours 34 minutes at 0.62 (run
+record "Release build of the second floorplan"). The target of under 5,000
+markers after the first pass and under an hour of detailed routing was not
+met. The next attempt should take demand off M2
 (a larger global-route adjustment there, or two sites of padding on the
 cells with the most pins) rather than spread further.

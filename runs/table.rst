@@ -176,11 +176,20 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 
      - 
    * - rel2
-     - Placement spread and routing time (place_spread), release build of bac8797 from a clean checkout, 8 threads
-     - detailed route, not finished when this was written
-     - -0.1 (global routes, after capture repair)
-     - -0.1
-     - +0.5 (FF)
+     - Release build of the second floorplan (release_second), clean checkout of bac8797, 8 threads
+     - sign-off without the ECO stage, SIGNOFF FAIL (name clash of the scan enable tiles, one port register)
+     - +6.3 (extracted)
      - 0
-     - 14,125 router markers after the first pass
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers (14,125 after the first pass)
+     - 
+   * - rel2-renamed
+     - Release build of the second floorplan (release_second), rel2's final database with the 74 tile buffers renamed
+     - rtl, structure, crossings, equiv, gatesim, power, ir and parasitics passed; IR 1.33% VDD, 1.52% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
      - 

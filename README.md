@@ -13,38 +13,32 @@ notch holds the neighbouring register-file bank.
 
 ![Final layout](doc/images/final.png)
 
-The picture is the final database of release-route2, the first floorplan
-routed to convergence (made by `flow/layout_picture.py`, as `make
-picture-final` does): macros dark grey with their pin edge in yellow,
-registers coloured by unit (sector input cyan, shuffle blue, conversion
-lanes orange, merge green, slot table purple, drain red, register set
-brown), other cells grey, pins black, the notch light grey. Fill and wires
-are not drawn. The current floorplan spreads the logic over the whole L
-(doc/images/placed.png, run rel2).
+The picture is the final database of rel2, the second floorplan routed to
+convergence (made by `flow/layout_picture.py`, as `make picture-final`
+does): macros dark grey with their pin edge in yellow, registers coloured
+by unit (sector input cyan, shuffle blue, conversion lanes orange, merge
+green, slot table purple, drain red, register set brown), other cells grey,
+pins black, the notch light grey. Fill and wires are not drawn.
 
-**The design is not signed off.** The last whole sign-off run is
-quick-route1 (run record "First whole sign-off run", commit c056a3d), whose
-router was stopped after its first pass. Its verdict was SIGNOFF FAIL with
-misses in routing, DRC and LVS, hold on two scan inputs, setup in the
-former capture mode, slew on 18 pins, IR drop and the figure record. Each
-stands in `signoff/pending` with its figure and with what later runs showed:
+**The design is not signed off.** The last whole sign-off run is rel2 (run
+record "Release build of the second floorplan"), a clean checkout of bac8797
+built on 8 threads, whose ECO stage was left out because its detailed route
+does not finish (run record "Converged route and the first ECO"). Its
+verdict was SIGNOFF FAIL. Routing, DRC, LVS, setup and hold in every mode
+and corner, slew, capacitance and the goals all passed. It missed on two
+counts, and each stands in `signoff/pending`:
 
-- Routing, DRC and LVS all passed on the first floorplan once the router
-  converged (release-route2, run record "Converged route and the first
-  ECO").
-- The hold and slew misses were repaired on extracted parasitics by the new
-  ECO stage (eco-old1), but its incremental detailed route did not finish,
-  so no routed database carries those repairs yet.
-- The power grid was redesigned for IR drop (run record "Grid redesign for
-  static IR drop"). The flow's own estimate reads 1.4% on VDD and 1.8% on
-  VSS at 77 mW, against 7.3% for the old grid. The sign-off figure is not
-  in yet.
-- The capture mode now runs at the tester's 200 MHz and has not been timed
-  by a sign-off run since.
+- The scan enable tile buffers shared their names with their nets, which
+  stopped Yosys on the final netlist, and with it the rtl, structure,
+  crossings, equiv, gatesim, power and IR checks. The flow now names them
+  apart (0b41f2c). On rel2's database with only those 74 cells renamed,
+  every one of these checks passed, and the IR drop read 1.33% on VDD and
+  1.52% on VSS against 3%.
+- One port register of `clk` is 48.9 ps from the mean clock arrival at SS,
+  over the 44.45 ps bar (it passes at TT and FF).
 
-The release build of the current floorplan (rel2, from a clean checkout of
-bac8797 on 8 threads) was still in detailed routing when this was written,
-with 14,125 markers after the first pass. No release has been made.
+runs/signoff.csv is not yet recorded, since no run that the flow makes
+unpatched has completed. No release has been made.
 
 The RTL is frozen (the plan, section RTL freeze). The outline at 46%
 utilization of the L is a bounding box of 183.6 by 131.76 um less a
@@ -58,22 +52,22 @@ from a report, a review finding or a failing test, given in its commit.
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +13.1 ps at SS, extracted; +11.9 ps on the converged route | quick-route1 (c056a3d), eco-old1 (bac8797) |
-| hold at FF and every corner | 0 ps | -6.3 ps on two scan inputs (pending); +5.1 ps after the ECO repair, not yet routed | quick-route1, eco-old1 |
-| capture mode at 200 MHz | 0 ps | not yet timed at 200 MHz; capture hold -2.0 ps before and +5.1 ps after the ECO repair | eco-old1 |
+| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +6.3 ps at SS, extracted | rel2 (bac8797) |
+| hold at FF and every corner | 0 ps | +7.7 ps at FF, +27.7 ps at SS | rel2 |
+| capture mode at 200 MHz | 0 ps | hold +7.7 ps at FF, setup +816 ps at SS | rel2 |
 | cells | about 50,000 (limit 100,000) | 46,848 synthesized, 53,685 placed at the end | run4, quick-route1 |
-| utilization of the L | 46% at start | 46.2% placed, 50.4% at the end | rel2 (bac8797), quick-route1 |
-| SLVT share | at most 28% of cells | 0.3% (173 of 53,685) | quick-route1 |
-| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um after legalization, the clock stage and routing | quick-route1 |
-| port registers against the mean arrival | 5% of the period | 42.3 ps | quick-route1 |
-| scan | 16 chains within one flip-flop | 16 chains of 461 to 462, shift simulation passed | quick-route1 |
+| utilization of the L | 46% at start | 46.2% placed, 51.1% at the end | rel2 |
+| SLVT share | at most 28% of cells | 0.4% (223 of 55,257) | rel2 |
+| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um at the end | rel2 |
+| port registers against the mean arrival | 5% of the period | 48.9 ps on one of 957 at SS (pending), 35.0 ps at TT | rel2 |
+| scan | 16 chains within one flip-flop | 16 chains of 461 to 462, shift simulation passed (rel2's own netlist stopped on the name clash) | quick-route1 |
 | sector to slot SRAM | within 10 cycles | 9 at worst, measured at the macro write port on RTL and on both netlists | run record "Bench checks at the slot memory write port" (07b07be) |
 | RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | quick-route1 (bench run test=workload) |
 | line and branch coverage | 90% each | 100% and 99.5% | "Bench checks at the slot memory write port" |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (2 survivors listed) | "Bench checks at the slot memory write port" |
-| static IR drop | 3% per rail | 9.35% and 8.98% (pending); 1.4% and 1.8% estimated for the new grid | quick-route1, "Grid redesign for static IR drop" |
-| DRC, LVS, router markers | none | 0 deck markers, no short or open, 0 router markers | release-route2 (41f0a8e) |
-| detailed routing time | under an hour on 8 threads | 2 h 34 min (release-route2); the spread placement did not lower the first pass's markers (14,125) | release-route2, rel2 |
+| static IR drop | 3% per rail | 1.33% on VDD, 1.52% on VSS at 77.6 mW | rel2-renamed (rel2's database, tile buffers renamed) |
+| DRC, LVS, router markers | none | 0 deck markers, no short or open, 0 router markers | rel2 |
+| detailed routing time | under an hour on 8 threads | 2 h 46 min; the spread placement did not lower the first pass's markers (14,125, was 13,606) | rel2 |
 
 Run records are in runs/, each under its title, with the run table in
 runs/table.rst. Figures at placement use the platform's per-layer wire

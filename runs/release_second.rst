@@ -82,6 +82,37 @@ One port register of ``clk`` is 48.9 ps early at SS in func
 (``u_drain.read_bank[1]``, 293.1 ps against the mean of 342.0 ps), over the
 44.45 ps bar. It passed at TT (35.0 ps) and FF (27.2 ps).
 
-Not run: ``make views`` and our own checks on this database were not part
-of this run, runs/signoff.csv was not written (the run was not one the flow
+Our own checks on rel2's final database: the floorplan check with
+``--routed`` passed (SLVT 223 of 55,257 logic cells, the L at 51.1%), and
+the slice registers were all on their sites (worst 0.000 um). The scan
+shift stopped on the same name clash in Icarus, and passed on rel2-renamed
+(16 chains of 461 to 462, one lockup latch, 558 shift cycles).
+
+Not done: runs/signoff.csv was not written (the run was not one the flow
 makes unpatched), and ``make handoff`` was not run.
+
+Worst paths
+-----------
+
+From the sign-off's timing reports of rel2 (func, extracted, ns):
+
+.. code-block:: text
+
+    setup, SS
+    Startpoint: u_write_path.u_slot_table.lookup_phase$_DFF_P_
+    Endpoint: u_write_path.u_shuffle.lane_select[4].operand_held[7]$_DFF_P_
+                                  0.8890    0.8890   clock clk (rise edge)
+                                 -0.0270    1.1516   clock uncertainty
+                                 -0.0432    1.1085   library setup time
+                                            1.1085   data required time
+                                           -1.1022   data arrival time
+                                            0.0063   slack (MET)
+
+    hold, FF
+    Startpoint: u_write_path.u_sector_input.accept_data[65]$_DFF_P_
+    Endpoint: u_write_path.u_sector_input.lookup_data[65]$_DFF_P_
+                                  0.0080    0.2429   clock uncertainty
+                                  0.0023    0.2347   library hold time
+                                            0.2347   data required time
+                                           -0.2423   data arrival time
+                                            0.0077   slack (MET)

@@ -60,7 +60,7 @@ from a report, a review finding or a failing test, given in its commit.
 | SLVT share | at most 28% of cells | 0.4% (223 of 55,257) | rel2 |
 | slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um at the end | rel2 |
 | port registers against the mean arrival | 5% of the period | 48.9 ps on one of 957 at SS (pending), 35.0 ps at TT | rel2 |
-| scan | 16 chains within one flip-flop | 16 chains of 461 to 462, shift simulation passed (rel2's own netlist stopped on the name clash) | quick-route1 |
+| scan | 16 chains within one flip-flop | 16 chains of 461 to 462 with one lockup latch, shift simulation passed | rel2-renamed (rel2's own netlist stopped on the name clash) |
 | sector to slot SRAM | within 10 cycles | 9 at worst, measured at the macro write port on RTL and on both netlists | run record "Bench checks at the slot memory write port" (07b07be) |
 | RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | quick-route1 (bench run test=workload) |
 | line and branch coverage | 90% each | 100% and 99.5% | "Bench checks at the slot memory write port" |

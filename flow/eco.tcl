@@ -60,10 +60,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [$inst getLocation]
 }
+# Margins are small on purpose: every change here costs a detailed route
+# over the whole routed database, so only real misses are repaired.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 2
 report_corners "func repaired"
 
 # Capture-mode hold
@@ -72,7 +74,7 @@ report_corners "func repaired"
 # that is the only difference, since both rise together in either mode.
 set_clock_latency -source 0 [get_clocks axi_clk]
 report_corners "capture"
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 report_corners "capture repaired"
 set sdc_file [open $func_sdc]
 foreach line [split [read $sdc_file] \n] {

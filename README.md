@@ -91,7 +91,7 @@ cases and runs the four-state reset simulation (`make check-fourstate`),
 then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone of 6dcf7f1 took 15 minutes 52 seconds on
+the placed database. A clean clone of 82701db took 14 minutes 18 seconds on
 this 15-core machine, with a detailed route running beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make

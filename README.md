@@ -92,7 +92,7 @@ then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
 the placed database. A clean clone of 82701db took 14 minutes 18 seconds on
-this 15-core machine, with a detailed route running beside it.
+this 15-core machine, with other flow runs beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make

@@ -235,6 +235,59 @@ foreach query [list [list -from $inputs] [list -to [all_outputs]]] {
     }
   }
 }
+
+# Early port registers
+# The tree builder balances a gated branch against the free ones only
+# coarsely: at rel2 sign-off one port register behind the read-item gate was
+# 48.9 ps ahead of the mean at SS against the limit of 44.45 ps (5% of the
+# period), and the sector input's accept branch ran 30 to 35 ps ahead. Every
+# port register more than 25 ps ahead of the mean register arrival at SS gets
+# a buffer on its leaf net, one for each leaf, before hold and setup are
+# repaired. Tried on the tree built at e20e067 with a 30 ps limit (placement
+# estimates, SS): 15 buffers for 163 registers, and the earliest port register
+# went from 44.6 to 30.0 ps ahead of the mean, the rest being those left out.
+set early_limit -25.0
+set early_groups {}
+foreach clock {clk axi_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    dict set arrivals [get_full_name $pin] [list [get_full_name $cell] [get_property $pin arrival_max_rise]]
+  }
+  set values {}
+  dict for {pin entry} $arrivals {
+    lappend values [lindex $entry 1]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {pin entry} $arrivals {
+    lassign $entry cell arrival
+    if {![dict exists $port_registers $cell] || $arrival - $mean >= $early_limit} continue
+    dict lappend early_groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+}
+set index 0
+dict for {leaf pins} $early_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  set master [expr {$count <= 4 ? "BUFx4_ASAP7_75t_L" : ($count <= 10 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]
+  insert_buffer -buffer_cell $master -net $leaf -load_pins [get_pins $pins] \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name port_clock_buffer_${index}_ -net_name port_clock_net_${index}_
+  [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]] setSigType CLOCK
+  puts [format "%s: %d early port registers behind port_clock_buffer_%d_ (%s)" $leaf $count $index $master]
+  incr index
+}
+puts "$index port clock buffers"
+detailed_placement
+estimate_parasitics -placement
+
 foreach clock {clk axi_clk} {
   set late {}
   set early {}

@@ -111,7 +111,7 @@ $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
-	@grep -E "^(global route|after repair) " $(BUILD)/global_route.log
+	@grep -E "^(global route|after repair|second round) " $(BUILD)/global_route.log
 
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
 	$(call stamp,$(BUILD)/grt.odb flow/route.tcl $(SETUP),$(ROUTE_LAST_PASS) threads $(THREADS))

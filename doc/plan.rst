@@ -885,7 +885,18 @@ Port budgets
 ~~~~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the registers, and the
-clock tree must hold every port register within 30 ps of that mean. Every
+clock tree must hold every port register within 30 ps of that mean. The
+sign-off limit is 5% of the period, 44.45 ps.
+
+The tree builder balances the gated branches against the free ones only
+coarsely. On rel2 one register behind the drain's read-item gate arrived
+48.9 ps ahead of the mean at SS, and the sector input's accept branch ran 30
+to 35 ps ahead. After the tree is built, the clock stage therefore puts every
+port register that is more than 25 ps ahead of the mean at SS behind a
+buffer on its leaf net, one buffer for each leaf (``port_clock_buffer_N``).
+In rel3 that took 24 buffers for 255 registers, and the earliest port
+register was then 28.6 ps ahead of the mean (placement estimates, SS, with
+the 5% late derate). Every
 output is driven straight from a flip-flop, and every input of a receiving
 port goes straight to one, so the inside budget only covers the wire between
 pin and register.

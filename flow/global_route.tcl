@@ -91,6 +91,35 @@ tee -file $build_dir/congestion.rpt \
   [list global_route -congestion_report_file $build_dir/congestion_markers.rpt -verbose]
 write_guides $build_dir/route.guide
 
+# Hold in func, then in capture
+# In a capture cycle the tester drives axi_clk past the divider, so it loses
+# the source latency that func.sdc gives it. For hold between the two clocks
+# that is the only difference, since both rise together in either mode.
+proc repair_hold {} {
+  global func_sdc
+  repair_timing -hold -hold_margin 10
+  set_clock_latency -source 0 [get_clocks axi_clk]
+  report_corners "capture"
+  repair_timing -hold -hold_margin 10
+  set sdc_file [open $func_sdc]
+  foreach line [split [read $sdc_file] \n] {
+    if {[regexp {^set_clock_latency -source} $line]} {
+      eval $line
+    }
+  }
+  close $sdc_file
+}
+
+# Changed and moved cells legalized and routed again
+proc legalize_repairs {name} {
+  global build_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/$name.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+}
+
 # Repair on the global routes
 # The placement estimates that the clock stage repaired against miss the
 # detours and layer changes of real routes, so setup and hold are checked
@@ -99,29 +128,17 @@ estimate_parasitics -global_routing
 report_corners "global route"
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-
-# Capture-mode hold
-# In a capture cycle the tester drives axi_clk past the divider, so it loses
-# the source latency that func.sdc gives it. For hold between the two clocks
-# that is the only difference, since both rise together in either mode.
-set_clock_latency -source 0 [get_clocks axi_clk]
-report_corners "capture"
-repair_timing -hold -hold_margin 10
-set sdc_file [open $func_sdc]
-foreach line [split [read $sdc_file] \n] {
-  if {[regexp {^set_clock_latency -source} $line]} {
-    eval $line
-  }
-}
-close $sdc_file
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
-check_placement -verbose
-
-estimate_parasitics -global_routing
+repair_hold
+legalize_repairs congestion_repair
 report_corners "after repair"
+
+# Second hold round
+# Legalization moves the hold buffers of the first round and their
+# neighbours by up to 13 um, and in rel3 that took FF hold on the global
+# routes from +10.0 to -12.3 ps. A second round repairs the moved paths on
+# their new routes, and its few buffers move little.
+repair_hold
+legalize_repairs congestion_second
+report_corners "second round"
 
 write_db $build_dir/grt.odb

@@ -123,11 +123,11 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # Repair on the routed database with extracted parasitics, then an
 # incremental detailed route
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(SETUP) constraints/func.sdc,threads $(THREADS))
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl $(SETUP) constraints/func.sdc,threads $(THREADS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
-	@grep -E "^(routed|func repaired|capture repaired|eco routed|eco:) " $(BUILD)/eco.log
+	@grep -E "^(routed|func repaired|capture repaired|eco routed|eco:|eco route:) " $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py $(SETUP))

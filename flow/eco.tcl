@@ -1,6 +1,7 @@
 # Timing and slew repair on the routed database, with extracted parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/eco_route.tcl
 load_design $build_dir/route.odb {ss ff tt}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
@@ -178,7 +179,11 @@ foreach name [dict keys $stale] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+# Only the stale nets are routed, in scratch sessions that hold every other
+# wire, because the router's first pass over the whole routed database takes
+# as long as a full route here.
+route_changed_nets $block [dict keys $stale] $build_dir
 check_antennas -report_file $build_dir/eco_antennas.rpt
 
 # Timing after the new routes

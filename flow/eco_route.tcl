@@ -541,6 +541,32 @@ proc eco_route_scratch {prefix threads} {
   }
   puts "eco route: [llength $removed] supply shapes removed, $cells cells kept"
 
+  # Pin access points
+  # With the access points of the full route left in the database, the router
+  # stopped on signal 11 in dbITerm::setAccessPoint while writing its own
+  # back. So they are all cleared, and the router finds them again for the
+  # cells kept.
+  set last_index [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set index [$inst getPinAccessIdx]
+    if {![dict exists $last_index $master] || [dict get $last_index $master] < $index} {
+      dict set last_index $master $index
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict for {master index} $last_index {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set i 0} {$i <= $index} {incr i} {
+          $mpin clearPinAccess $i
+        }
+      }
+    }
+  }
+
   detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 
   # New wires, inside the kept area

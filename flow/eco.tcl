@@ -36,13 +36,33 @@ proc net_signatures {block} {
 }
 
 # Extracted parasitics
-# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_start.spef
-foreach corner {ss ff tt} {
-  read_spef -corner $corner $build_dir/eco_start.spef
+# extract_parasitics rewrites every net's wire in the session's database and
+# drops the router's patches. An ECO database written after it failed the
+# router's rules by thousands of markers in rel3, so extraction runs in a
+# session of its own. ASAP7 has one set of extraction rules, so every corner
+# reads the same SPEF.
+proc read_extracted {odb spef} {
+  global build_dir platform_dir flow_dir
+  set script $build_dir/eco_extract.tcl
+  set file [open $script w]
+  puts $file "source $flow_dir/setup.tcl"
+  puts $file "load_design $odb {}"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  file delete $spef
+  if {[catch {exec openroad -no_init -exit $script > $build_dir/eco_extract.log 2>@1} message]} {
+    error "extraction of [file tail $odb] failed: $message"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction of [file tail $odb] wrote no SPEF"
+  }
+  foreach corner {ss ff tt} {
+    read_spef -corner $corner $spef
+  }
 }
+read_extracted $build_dir/route.odb $build_dir/eco_start.spef
 
 # Constraints as in the clock stage
 # scan_en is free, so the shift paths and the scan enable tree are repaired
@@ -99,7 +119,7 @@ foreach inst [$block getInsts] {
 }
 if {$changes == 0} {
   puts "eco: no cell added or resized, routed database kept"
-  write_db $build_dir/eco.odb
+  file copy -force $build_dir/route.odb $build_dir/eco.odb
   exit
 }
 
@@ -187,11 +207,8 @@ route_changed_nets $block [dict keys $stale] $build_dir
 check_antennas -report_file $build_dir/eco_antennas.rpt
 
 # Timing after the new routes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_end.spef
-foreach corner {ss ff tt} {
-  read_spef -corner $corner $build_dir/eco_end.spef
-}
+# The database takes its final name last, so that a failed stage leaves none.
+write_db $build_dir/eco_routed.odb
+read_extracted $build_dir/eco_routed.odb $build_dir/eco_end.spef
 report_corners "eco routed"
-
-write_db $build_dir/eco.odb
+file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb

@@ -91,8 +91,8 @@ cases and runs the four-state reset simulation (`make check-fourstate`),
 then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone of 82701db took 14 minutes 18 seconds on
-this 15-core machine, with other flow runs beside it.
+the placed database. A clean clone of e1eb52d took 14 minutes 23 seconds on
+this 15-core machine, with a detailed route running beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make
@@ -100,7 +100,7 @@ picture`. The back end continues with `make cts` (scan stitch, scan enable
 tiles, clock trees, repair), `make grt` (placement padding, global routing,
 repair of slew, setup, hold and capture-mode hold), `make route` (detailed
 routing), `make eco` (repair on the routed database with extracted
-parasitics, then an incremental detailed route), `make final` (fill, final
+parasitics, then a detailed route of the changed nets only), `make final` (fill, final
 database, netlist, DEF and GDS), `make views` (SPEF, abstract LEF, both
 netlists, constraints and a Liberty model for each corner), `make
 check-scan`, `make picture-final` and `make signoff`, which runs every check
@@ -111,9 +111,11 @@ and the Liberty models against the block's own timing.
 Every stage runs on 8 threads, pinned in the Makefile, because the detailed
 router repeats a result exactly only at a fixed thread count. On this
 machine, synthesis to global routing takes about 35 minutes (rel2) and the
-detailed router 2 hours 34 minutes (release-route2). The incremental
-detailed route of the ECO stage has not finished in any run yet (run record
-"Converged route and the first ECO"). These run outside CI.
+detailed router about 2 hours 45 minutes (rel2). The ECO stage keeps the
+routed database when its repair changes no cell. Otherwise it routes only
+the changed nets, in scratch sessions that hold every other wire, which
+took 18 minutes for three added buffers (run record "ECO route of the
+changed nets"). These run outside CI.
 `ROUTE_LAST_PASS=0` stops the router after its first pass, and
 `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
 

@@ -88,3 +88,93 @@ made from exactly the files that the new stamp lists, so its date was set
 after the stamp's and make resumed at the views. The log of the first ECO
 was overwritten by the stopped one, and the lines above were copied from it
 while it ran.
+
+Sign-off
+--------
+
+The sign-off command ran every check on the final database and wrote
+runs/signoff.csv. The run took 24 minutes 46 seconds from the views on.
+The verdict::
+
+    SIGNOFF FAIL genzano_lfc (not signed off): 23 passed; failed: routing, drc, lvs, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check had nothing to compare, since the clone had no limits
+folder beside it (CI compares it on every landing). Our own checks passed:
+the shift through all 16 chains, the four-state reset run, the routed
+floorplan check (SLVT 250 of 56,328 cells, utilization 51.5%) and the
+slice registers (worst 0.000 um).
+
+.. list-table:: rel3, extracted, worst of each check
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +12.3 ps
+     - +170.0 ps
+     - +239.1 ps
+   * - hold, func
+     - +19.9 ps
+     - +11.3 ps
+     - +2.7 ps (an SI pin in the slot table)
+   * - hold, capture
+     - +19.9 ps
+     - +11.3 ps
+     - +2.7 ps
+   * - port registers against the mean (limit 44.45 ps)
+     - 38.5 ps
+     - 34.4 ps
+     - 32.2 ps
+   * - static IR drop (limit 3%)
+     - 
+     - 1.31% VDD, 1.52% VSS
+     - 
+
+Power was 77.8 mW on the RGBA8 workload. gatesim passed 22 of 22 runs on
+both netlists, and rtl, structure, crossings, equiv and parasitics passed,
+so the name clash of rel2 is gone. The worst port register is now a late
+one (``entry[9].state[0]``, 38.5 ps after the mean at SS), and none of the
+buffered early ones.
+
+What failed
+-----------
+
+Routing, drc and lvs failed on wires that the ECO never routed. The
+router's checker found 20,786 markers (16,036 minimum area, 4,733 corner
+spacing, and end-of-line keep-outs) and the deck 14,307 V1.M2.EN.2, 883
+M3.S.6 and 142 M2.S.6 among others, all over the block. The DEF of the
+routed database and of the ECO database differ on such a net::
+
+    route.odb, _00013_:
+      + ROUTED M2 ( 128529 4779 ) ( 128763 * )
+      NEW M3 ( 128529 4779 ) ( * 5013 )
+      ...
+      NEW M3 ( 128241 5013 ) RECT ( -9 -23 9 -14 )
+      NEW M2 ( 122193 5445 ) RECT ( -23 -9 0 9 )  ;
+    eco.odb, _00013_:
+      + ROUTED M1 ( 122193 5445 ) VIA12 VIA23 ( * 5319 ) VIA23 ( 123561 * ) VIA23
+     ( * 5196 ) VIA34 ( 128241 * ) VIA34 ( * 5013 ) VIA23 ( 128529 * ) VIA23
+     ( * 4779 ) VIA23 ( 128763 * ) VIA12 ;
+
+``extract_parasitics`` rewrites each net's wire in the session's database as
+one ordered path, and the router's patches (the ``RECT`` shapes) are lost.
+The ECO extracted first and wrote its database from the same session, so
+every net came out rewritten. The ECO route's check that held wires stay
+unchanged compared them after that extraction, so it saw nothing. The four
+shapes that lvs finds missing from the GDS are of the same kind: a
+rewritten path that ends in a zero extension, which the DEF reader draws
+shorter than the database's own shapes.
+
+The ECO stage now extracts in a session of its own, writes its database
+before its last extraction, and copies the routed database when its repair
+changes nothing. That version has not yet been through a sign-off run.
+
+The clock-pin slew at TT read 65.96 ps on 3 of 7,387 pins against 60 ps
+(58.4 ps on the same pin in rel2). It was read on the rewritten wires, and
+whether it stands on a clean ECO database is not known.
+
+The routing-time target (5,000 markers after the first pass and one hour)
+was missed again, and the hand-off views were not built from rel3, since it
+is not a release.

@@ -193,3 +193,21 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 
      - 
      - 
+   * - ecoroute-test
+     - ECO route of the changed nets (eco_route), rel2's routed database with 3 hold buffers, 4 threads
+     - ECO route only
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers on 218 rerouted nets, 55,325 held nets unchanged
+     - 
+   * - rel3
+     - Release build rel3 (release_third), fresh clone at 61577ad moved to 69923dd and ae5e2d5 before the stages they changed, 8 threads
+     - full sign-off, SIGNOFF FAIL (routing, drc, lvs and clock slew on the ECO database, whose wires the extraction rewrote)
+     - +12.3 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 router markers after routing (13,692 after the first pass); 20,786 on the ECO database
+     - 7,218 (sign-off cell area, macros excluded)

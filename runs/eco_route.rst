@@ -88,3 +88,9 @@ neighbour rule is the larger saving and has not been tried.
 The router does not report held wires against newly placed cells, since
 both are fixed to it. The sign-off's DRC is what finds such a clash. The
 access points of the scratch session are not copied back.
+
+In rel3 the ECO's own session had extracted parasitics before the repair,
+and ``extract_parasitics`` had already rewritten every net's wire there. The
+comparison of held wires before and after the route ran on those rewritten
+wires, so it could not see that change (run record "Release build rel3").
+The extraction now runs in a session of its own.

@@ -64,6 +64,113 @@ proc read_extracted {odb spef} {
 }
 read_extracted $build_dir/route.odb $build_dir/eco_start.spef
 
+# Clock-pin slew at TT
+# Sign-off holds every clock pin to 60 ps at TT. The clock stage can only
+# check that limit on estimated wires, which read at most 45 ps on the tree
+# of rel4 where rel3's sign-off read 65.96 ps on three registers behind one
+# leaf net. Here, on extracted wires, the driver of each clock net with a
+# clock pin above the limit less a margin is sized up one step of its family,
+# and the slews are read again, up to three rounds.
+set clock_slew_limit 60.0
+set clock_slew_margin 4.0
+set clock_driver_steps {
+  BUFx {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+  ICGx {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+
+# Worst rise or fall slew in ps at one corner on the clock pins of registers,
+# macros and clock gates, by the cell that drives their net (name and cell).
+# Sign-off judges those pins; the tree's own buffer inputs are not among them.
+proc clock_sink_slews {corner} {
+  set scenes [list [sta::find_scene $corner]]
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    dict set clock_pins [get_full_name $cell]/CLK 1
+  }
+  set worst [dict create]
+  foreach db_net [sta::find_all_clk_nets] {
+    set net [sta::find_net [$db_net getName]]
+    if {$net eq "NULL" || $net eq ""} {
+      error "clock net [$db_net getName] not found in the timing graph"
+    }
+    set driver ""
+    set cell ""
+    set slew 0.0
+    foreach pin [get_pins -of_objects $net] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        set driver [get_full_name $cell]
+        continue
+      }
+      if {$direction ne "input" || ![dict exists $clock_pins [get_full_name $pin]]} continue
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set value [$vertex slew_scenes_string $edge $scenes max 0 3]
+          if {![string is double -strict $value]} {
+            error "clock slew of [get_full_name $pin]: unreadable value '$value'"
+          }
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+    }
+    if {$slew == 0.0} continue
+    if {$driver eq ""} {
+      set driver "the port of net [get_full_name $net]"
+    }
+    if {![dict exists $worst $driver] || [lindex [dict get $worst $driver] 0] < $slew} {
+      dict set worst $driver [list $slew $cell]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_slew {corner} {
+  global clock_slew_limit clock_slew_margin clock_driver_steps
+  set target [expr {$clock_slew_limit - $clock_slew_margin}]
+  set resized 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set over {}
+    set highest 0.0
+    dict for {driver entry} [clock_sink_slews $corner] {
+      lassign $entry slew cell
+      set highest [expr {max($highest, $slew)}]
+      if {$slew > $target} {
+        lappend over $driver $slew $cell
+      }
+    }
+    puts [format "clock slew round %d: worst %.1f ps at %s, %d drivers above %.1f ps" \
+      $round $highest [string toupper $corner] [expr {[llength $over] / 3}] $target]
+    if {![llength $over]} break
+    foreach {driver slew cell} $over {
+      if {$cell eq ""} {
+        puts [format "clock slew: %s drives %.1f ps and cannot be sized" $driver $slew]
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set next ""
+      if {[regexp {^((BUFx|ICGx)[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size family suffix]} {
+        set steps [dict get $clock_driver_steps $family]
+        set index [lsearch -exact $steps $size]
+        if {$index >= 0 && $index + 1 < [llength $steps]} {
+          set next [lindex $steps [expr {$index + 1}]]$suffix
+        }
+      }
+      if {$next eq ""} {
+        puts [format "clock slew: %s (%s) drives %.1f ps and has no larger size" $driver $master $slew]
+        continue
+      }
+      replace_cell $cell $next
+      incr resized
+      puts [format "clock slew: %s %s -> %s (%.1f ps)" $driver $master $next $slew]
+    }
+  }
+  return $resized
+}
+
 # Constraints as in the clock stage
 # scan_en is free, so the shift paths and the scan enable tree are repaired
 # too, and its setup is dropped as there.
@@ -85,6 +192,7 @@ foreach inst [$block getInsts] {
 # over the whole routed database, so only real misses are repaired.
 global_route -start_incremental
 repair_design
+puts "clock slew: [repair_clock_slew tt] drivers sized up"
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 2
 report_corners "func repaired"
@@ -211,4 +319,9 @@ check_antennas -report_file $build_dir/eco_antennas.rpt
 write_db $build_dir/eco_routed.odb
 read_extracted $build_dir/eco_routed.odb $build_dir/eco_end.spef
 report_corners "eco routed"
+set worst_clock_slew 0.0
+dict for {driver entry} [clock_sink_slews tt] {
+  set worst_clock_slew [expr {max($worst_clock_slew, [lindex $entry 0])}]
+}
+puts [format "eco routed clock pins: worst slew %.1f ps at TT (limit %.1f ps)" $worst_clock_slew $clock_slew_limit]
 file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb

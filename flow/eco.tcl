@@ -72,7 +72,7 @@ read_extracted $build_dir/route.odb $build_dir/eco_start.spef
 # clock pin above the limit less a margin is sized up one step of its family,
 # and the slews are read again, up to three rounds.
 set clock_slew_limit 60.0
-set clock_slew_margin 4.0
+set clock_slew_margin 6.0
 set clock_driver_steps {
   BUFx {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
   ICGx {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}

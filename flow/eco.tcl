@@ -168,6 +168,45 @@ proc repair_clock_slew {corner} {
       puts [format "clock slew: %s %s -> %s (%.1f ps)" $driver $master $next $slew]
     }
   }
+  # A net whose largest driver still leaves a pin above the target is split:
+  # a buffer at the centre of its loads drives them all, and the driver
+  # drives only that buffer. rel4's ECO read 66.0 ps on the leaf net of
+  # clkbuf_4_7__f_clk_regs, whose 9 registers lie 26 to 33 um from it, and
+  # the largest buffer brought that only to 62.6 ps.
+  set index 0
+  dict for {driver entry} [clock_sink_slews $corner] {
+    lassign $entry slew cell
+    if {$slew <= $target || $cell eq ""} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -of_objects $output]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      lappend loads $pin
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $loads]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_full_name $net] -load_pins $loads \
+      -location $location -buffer_name clock_slew_buffer_${index}_ -net_name clock_slew_net_${index}_
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] setSigType CLOCK
+    puts [format "clock slew: %s split, %d loads behind clock_slew_buffer_%d_ at (%.1f, %.1f) um (%.1f ps)" \
+      $driver $count $index {*}$location $slew]
+    incr index
+    incr resized
+  }
+  if {$index} {
+    set highest 0.0
+    dict for {driver entry} [clock_sink_slews $corner] {
+      set highest [expr {max($highest, [lindex $entry 0])}]
+    }
+    puts [format "clock slew after %d splits: worst %.1f ps at %s" $index $highest [string toupper $corner]]
+  }
   return $resized
 }
 
@@ -192,7 +231,7 @@ foreach inst [$block getInsts] {
 # over the whole routed database, so only real misses are repaired.
 global_route -start_incremental
 repair_design
-puts "clock slew: [repair_clock_slew tt] drivers sized up"
+puts "clock slew: [repair_clock_slew tt] drivers sized up or split"
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 2
 report_corners "func repaired"

@@ -211,3 +211,21 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 0
      - 0 router markers after routing (13,692 after the first pass); 20,786 on the ECO database
      - 7,218 (sign-off cell area, macros excluded)
+   * - rel4
+     - Release build rel4 (release_fourth), fresh clone at c5847ea routed, then the ECO and sign-off at e4a53f4, 8 threads
+     - full sign-off, SIGNOFF FAIL (lvs and clocks on stale pending rows; routing and drc open on 18 router and 2 deck markers at ECO-routed nets)
+     - +11.6 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 router markers after routing (13,692 after the first pass, 2 h 45 min); 18 on the ECO database
+     - 7,218 (sign-off cell area, macros excluded)
+   * - rel4b
+     - Release build rel4 (release_fourth), rel4's routed database, the ECO (clock net split) and sign-off at 009bd6a and 3e711d3, 8 threads
+     - full sign-off, SIGNOFF FAIL (routing and drc: 18 router and 2 deck markers at ECO-routed nets); 26 checks passed, clock pin slew 42.9 ps
+     - +11.6 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 18 router markers on the ECO database
+     - 7,218 (sign-off cell area, macros excluded)

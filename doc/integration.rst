@@ -9,15 +9,15 @@ faces the bank on the notch's two inner edges, and the descriptor,
 AXI4-Lite, clock, reset and scan pins are on the south edge. The block
 relies on the core around it for a few things, which are collected here.
 
-The figures in these notes come from quick-route1, the first build that
-went all the way through sign-off (run record "First whole sign-off run").
-Its router was stopped after the first pass, and it was built before the
-power grid was redesigned, so its figures for the supply pins and the IR
-drop are not those of the block as it will be released. The tables are
-generated from its build folder by ``flow/integration_figures.py`` and are
-collected in the last section, Generated figures. They will be generated
-again from the sign-off run of the release build, which replaces
-quick-route1 in these notes.
+The figures in these notes come from rel4b, the last whole sign-off run
+(run record "Release build rel4"). Its route converged, and its sign-off
+passed every check but routing and drc, which found 18 router markers and
+2 deck markers where the ECO routed nets again. The block is therefore not
+signed off, and these notes describe the best routed database, not a
+release. The tables are generated from rel4b's build folder by
+``flow/integration_figures.py`` and are collected in the last section,
+Generated figures. They will be generated again from the sign-off run of
+the release.
 
 
 Outline and notch
@@ -178,7 +178,7 @@ Scan test
 ---------
 
 The block has full scan in 16 chains, balanced to within one flip-flop
-(461 to 462 in quick-route1). Chain n runs from ``scan_in[n]`` to
+(461 to 462 in rel4b). Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and each ``scan_out`` is driven through a buffer from the
 last flip-flop of its chain. The macros are not on the chains. One lockup
 latch sits where a chain passes from one clock to the other. ``scan_en``
@@ -199,29 +199,15 @@ that the functional SDC counts on for hold from ``axi_clk`` to ``clk``. The
 ``capture`` mode times that case at all three corners, with both clocks
 rising together and no source latency on ``axi_clk``.
 
-Each capture cycle must pulse only one of ``clk`` and ``axi_clk``. Both may
-pulse in one capture cycle only once a sign-off run of the routed block
-passes hold in the ``capture`` mode at all corners. quick-route1 did not
-(table "Worst slack by mode and corner"). At FF two of its three missing
-endpoints were on the crossing from ``axi_clk`` to ``clk`` that this rule
-is about, as in its hold report::
-
-    Startpoint: u_regs.clear_request[2]$_DFF_P_
-                (rising edge-triggered flip-flop clocked by axi_clk)
-    Endpoint: u_regs.u_error_counters.clear_seen[2]$_DFF_P_
-              (rising edge-triggered flip-flop clocked by clk)
-                                           -0.0024   slack (VIOLATED)
-
-quick-route1 was built before the ECO stage, which now repairs hold for the
-capture case on the routed block. It also timed capture under the earlier
-constraints, at the functional periods with 445 ps on all ports. Hold does
-not depend on the period while both clocks rise together, so its hold
-figures stand, but its setup miss in capture does not apply at 200 MHz. The
-sign-off run of the release build decides the rule. If its ``capture`` hold
-passes at all corners, a capture cycle may pulse both clocks, and these
-notes will say so. The crossing paths are tested either way, since a
-pattern that pulses only ``clk`` captures what the ``axi_clk`` flip-flops
-were loaded with, and the other way round.
+rel4b passed hold in the ``capture`` mode at every corner: +2.7 ps at FF,
++11.3 ps at TT and +19.5 ps at SS, with setup at +815 ps or more (table
+"Worst slack by mode and corner"). The ECO stage repairs capture-mode hold
+on the routed block, which the earlier builds lacked (quick-route1 missed
+it by 2.4 ps at FF). A capture cycle may therefore pulse both ``clk`` and
+``axi_clk``, rising together, on a block that has passed this check. The
+rule holds for each database that passes it at sign-off; a later database
+that missed it would bring back the rule of one clock per capture cycle.
+The crossing paths are tested either way.
 
 
 Power
@@ -232,30 +218,25 @@ which are its only supply pins and cover the whole L. The stripes east of
 the notch's inner corner stop just below the notch. The chip's grid must
 land on all stripes of both nets, because the sign-off feeds the block at
 all of them. The table "Supply pins" gives their count, width, pitch and
-positions in quick-route1, whose mesh was at 21.6 um. The block as built
-has its M8 and M9 mesh at 10.8 um, so the release build has about twice as
-many stripes, and its generated table replaces this one.
+positions in rel4b: 17 stripes of each net, 1.6 um wide, at a pitch of
+10.8 um.
 
 The table "Power at the RGBA8 workload" gives the power of the bench's
-sustained RGBA8 run at TT. The sign-off of quick-route1 reported 97.0 mW,
-because the sign-off limits then added 2.5 mW to each macro on top of the
-6.2 mW that the macro's Liberty gives it. The limits now add nothing, so
-the figure for the chip's budget is the 77.0 mW with the macros at their
-Liberty power, about 110 mA per rail at 0.7 V, and about 9.9 W for the 128
-copies. The macro has only a typical view, so the power and the IR drop
+sustained RGBA8 run at TT. rel4b's sign-off reported 77.8 mW, of which
+the eight macros take 49.6 mW at the 6.2 mW each that their Liberty gives
+and the cells 28.2 mW. That is about 111 mA per rail at 0.7 V, and about
+10 W for the 128 copies. The macro has only a typical view, so the power and the IR drop
 are estimates.
 
 Static IR drop is judged at TT, where the 3% limit is 21 mV on each rail.
 The drop inside the block, from its M9 pins down to the cell rails, and
 the drop of the chip's grid above those pins add up, so the limit is shared
 between the two levels. The block takes 14 mV of each rail and the chip's
-grid 7 mV (Genzano-LFC plan, section IR drop). quick-route1 missed its
-share by far on the old grid (table "Static IR drop per rail"). The grid
-was then redesigned, and the built grid is estimated at 10.0 mV on VDD and
-12.5 mV on VSS at 77 mW (run record "Grid redesign for static IR drop").
-The sign-off run of the release build gives the block's figure. The
-chip's share stays 7 mV per rail, measured at our M9 pins, whatever margin
-the block leaves under its 14 mV.
+grid 7 mV (Genzano-LFC plan, section IR drop). rel4b's sign-off, fed at
+all 17 M9 stripes of each net, read 9.1 mV (1.31%) on VDD and 10.7 mV
+(1.53%) on VSS at 77.8 mW (table "Static IR drop per rail"). The chip's
+share stays 7 mV per rail, measured at our M9 pins, whatever margin the
+block leaves under its 14 mV.
 
 
 Routing over the block
@@ -269,11 +250,7 @@ edges and on the M9 supply stripes.
 
 The notch is free for the neighbour on all layers. Nothing of ours lies in
 it, neither cells nor wires nor fill, and the write-port pins sit on its
-inner edges, so the bank reaches them from inside the notch. Note that the
-GDS of quick-route1 was streamed before the finish stage stopped writing
-the notch's placement blockage, so it still holds a box on layer 31/0 in
-the notch (run record "Hand-off views and their checks"). The GDS of later
-builds has none.
+inner edges, so the bank reaches them from inside the notch.
 
 
 Issue stage
@@ -382,18 +359,21 @@ The timing models leave out two things that the SDC puts around the block.
 They have no OCV derates, and they have no driving cell on the clock pins.
 At the top the chip's derates apply to the models' clock-to-output
 arcs, which are cell delays, but not to their setup and hold values, which
-are checks. Against the block as signed off, the models' hold values are
-about 46 ps optimistic at SS, 30 ps at TT and 22 ps at FF (run record
-"Hand-off views and their checks"). When the top is timed with the models,
-it must add a hold margin on all paths into our inputs of 48 ps at SS, 31
-ps at TT and 23 ps at FF, which are the largest differences on the sampled
-arcs. The models' clock-to-output is also 36 to 42 ps short at SS (17 to
-19 ps at FF, 23 to 27 ps at TT), so paths from our outputs need that much
-setup margin, less what the top's late derate adds to those arcs.
+are checks. Against rel4b's own timing, the models' hold values on
+``scan_in`` are 52 to 58 ps optimistic at SS, 34 to 38 ps at TT and 25 to
+28 ps at FF (run record "Hand-off views and their checks", section rel4b).
+When the top is timed with the models, it must add a hold margin on all
+paths into our inputs of 59 ps at SS, 38 ps at TT and 28 ps at FF, the
+largest differences on the sampled arcs rounded up. The models'
+clock-to-output is also 38 to 43 ps short at SS (17 to 19 ps at FF, 24 to
+27 ps at TT), so paths from our outputs need that much setup margin, less
+what the top's late derate adds to those arcs. The models' setup values on
+the L1 inputs are within 13 ps of the block's, on the pessimistic side at
+SS.
 
-The hand-off was run on a copy of quick-route1's database. A router at the
-top has not been run against the pin pockets, since nothing here
-instantiates the block.
+The hand-off was run on rel4b's database, which is not signed off. A
+router at the top has not been run against the pin pockets, since nothing
+here instantiates the block.
 
 
 Generated figures

@@ -189,6 +189,8 @@ A second reading of the plan found three more cases.
        rising together with no divider latency), joins ``func`` and
        ``shift`` at every corner. Until it passes after routing, the
        integration notes require one clock per capture cycle.
-     - The capture mode in the sign-off timing run. The early run passes
-       its constraints; hold after clock tree synthesis is not met yet
-       (run record "Capture-mode hold between clk and axi_clk").
+     - The capture mode in the sign-off timing run. rel4b's sign-off
+       passed capture hold at every corner (+2.7 ps at FF), so the
+       integration notes now allow both clocks in one capture cycle on a
+       database that passes it (run records "Capture-mode hold between clk
+       and axi_clk" and "Release build rel4").

@@ -146,6 +146,39 @@ simulation), the four-state reset run (70 clk and 35 axi_clk edges), the
 routed floorplan check (utilization of the L 51.5%, SLVT 250 of 56,329)
 and the slice registers (2,810, worst 0.000 um).
 
+Worst paths
+-----------
+
+Short excerpts of sign-off's reports on rel4b (timing/func/SS/setup.rpt
+and timing/func/FF/hold.rpt of its sign-off folder), in ns. Worst setup at
+SS, from the drain's head pointer to the slot table's offered descriptor::
+
+    Startpoint: u_drain.head[2]$_DFF_P_
+    Endpoint: u_write_path.u_slot_table.drain_offer_desc[42]$_DFF_P_
+    Path Type: max
+                                  0.0000    0.0000   clock clk (rise edge)
+                                            1.1438   data arrival time
+                                  0.8890    0.8890   clock clk (rise edge)
+                                 -0.0270    1.1829   clock uncertainty
+                                  0.0000    1.1829   clock reconvergence pessimism
+                                 -0.0275    1.1554   library setup time
+                                           -1.1438   data arrival time
+                                            0.0116   slack (MET)
+
+Worst hold at FF, between two slot table registers::
+
+    Startpoint: u_write_path.u_slot_table.drain_offer_desc[55]$_DFF_P_
+    Endpoint: u_write_path.u_slot_table.entry[4].desc[33]$_DFF_P_
+    Path Type: min
+                                  0.0000    0.0000   clock clk (rise edge)
+                                            0.2629   data arrival time
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0080    0.2611   clock uncertainty
+                                 -0.0079    0.2532   clock reconvergence pessimism
+                                  0.0070    0.2602   library hold time
+                                           -0.2629   data arrival time
+                                            0.0027   slack (MET)
+
 What failed, and why
 --------------------
 

@@ -44,6 +44,9 @@ The ECO is needed: without it, setup at SS was -5.7 ps and one clock pin
 read 66.0 ps at TT on the routed database.
 
 runs/signoff.csv holds rel4b's figures, written by `--record`.
+`make handoff` ran on rel4b after its sign-off, and the integration notes
+(doc/integration.rst) give rel4b's figures (run record "Hand-off views and
+their checks"). Those views are of a database that is not signed off.
 
 The RTL is frozen (the plan, section RTL freeze). The outline at 46%
 utilization of the L is a bounding box of 183.6 by 131.76 um less a

@@ -204,3 +204,8 @@ Not done: a route of the ECO's nets that the scratch router holds to every
 rule against the held wires (for example with the held neighbours inside
 the kept area as regular wires that the router may not move), and a new
 sign-off run of it.
+
+The two pending rows were then tried on rel4b's database with ``signoff run
+--only routing,drc`` at f184947: both read OPEN under their rows (routing 5
+of 12 items passed, drc 3 of 4), so with them the whole run would end
+SIGNOFF OPEN, not PASS.

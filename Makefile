@@ -127,7 +127,7 @@ $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
-	@grep -E "^(routed|func repaired|capture repaired|eco routed|eco:|eco route:|clock slew( round)?[0-9 ]*:) " $(BUILD)/eco.log
+	@grep -E "^(routed|func repaired|capture repaired|eco routed|eco:|eco route:|eco check( round [0-9]+)?:|clock slew( round)?[0-9 ]*:) " $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py $(SETUP))

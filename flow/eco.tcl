@@ -351,6 +351,8 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 # wire, because the router's first pass over the whole routed database takes
 # as long as a full route here.
 route_changed_nets $block [dict keys $stale] $build_dir
+set left [repair_route_markers $block [dict keys $stale] $build_dir 3]
+puts "eco check: [llength $left] router markers left after the last round"
 check_antennas -report_file $build_dir/eco_antennas.rpt
 
 # Timing after the new routes

@@ -439,6 +439,280 @@ proc route_changed_nets {block stale_nets build_dir} {
   puts "eco route: [dict size $stale] nets routed in [llength $groups] groups, 0 violations, [dict size $held] held nets unchanged"
 }
 
+# Router markers around rerouted nets, in the merged database
+# The scratch sessions hold every other net as special wiring, and the router
+# does not hold new wires to corner spacing and end-of-line rules against
+# special wiring: rel4b's ECO database broke them in 18 places, each between
+# a rerouted net and a held one, though every scratch route ended with none.
+# So the router's own check runs here on windows over the rerouted nets'
+# wires, and every marker between two nets, one of them rerouted, counts.
+# Markers of one net alone are left out: the same check on the routed
+# database before the ECO, whose last pass the router ended with none, reads
+# them too (for example same-net spacing of _06437_ on M2 at 91.79 39.87 in
+# rel4's route), and the scratch router has held each rerouted net to its own
+# rules already.
+set eco_check_window 20.0
+set eco_check_reach 1.0
+
+# Windows that cover every wire shape of the named nets, widened by the reach
+proc eco_check_windows {block names} {
+  global eco_check_window eco_check_reach
+  set micron [$block getDbUnitsPerMicron]
+  set size [expr {round($eco_check_window * $micron)}]
+  set reach [expr {round($eco_check_reach * $micron)}]
+  set die [$block getDieArea]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set windows [dict create]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set left [expr {max([$die xMin], [$shape xMin] - $reach)}]
+        set bottom [expr {max([$die yMin], [$shape yMin] - $reach)}]
+        set right [expr {min([$die xMax], [$shape xMax] + $reach)}]
+        set top [expr {min([$die yMax], [$shape yMax] + $reach)}]
+        for {set x [expr {$left / $size}]} {$x <= $right / $size} {incr x} {
+          for {set y [expr {$bottom / $size}]} {$y <= $top / $size} {incr y} {
+            dict set windows $x,$y 1
+          }
+        }
+      }
+    }
+  }
+  # Each row's run of neighbouring windows is one box, since every check
+  # reads the whole block first (about 8 s here)
+  set rows [dict create]
+  foreach key [dict keys $windows] {
+    lassign [split $key ,] x y
+    dict lappend rows $y $x
+  }
+  set boxes {}
+  foreach y [lsort -integer [dict keys $rows]] {
+    set run {}
+    foreach x [concat [lsort -integer [dict get $rows $y]] end] {
+      if {[llength $run] && ($x eq "end" || $x != [lindex $run end] + 1)} {
+        lappend boxes [list [expr {max([$die xMin], [lindex $run 0] * $size - $reach)}] \
+          [expr {max([$die yMin], $y * $size - $reach)}] \
+          [expr {min([$die xMax], ([lindex $run end] + 1) * $size + $reach)}] \
+          [expr {min([$die yMax], ($y + 1) * $size + $reach)}]]
+        set run {}
+      }
+      lappend run $x
+    }
+  }
+  return $boxes
+}
+
+# The router's check on one box: a list of markers {rule layer sources box}
+proc eco_check_box {box report} {
+  file delete $report
+  drt::check_drc -box $box -output_file $report -marker_name [file rootname [file tail $report]]
+  return [read_check_report $report]
+}
+
+# Markers of a router report, each {rule layer sources box}, where a source is
+# {net NAME} or {TYPE NAME} for a pin, cell or obstruction. A report that is
+# missing or holds a line that is not read is an error.
+proc read_check_report {report} {
+  if {![file exists $report]} {
+    error "eco check: the router wrote no report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set markers {}
+  set marker {}
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      if {[llength $marker]} {
+        error "eco check: marker without its box in $report: [lindex $marker 0]"
+      }
+      incr count
+      set marker [list $type]
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      if {[llength $marker] != 1} {
+        error "eco check: sources without their marker in $report: $line"
+      }
+      # Names are read as the report writes them, with the database's
+      # escapes, and not as a Tcl list, which would drop the backslashes.
+      set list {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^([a-z]+):(.+)$} $source -> kind name]} {
+          error "eco check: unread source '$source' in $report"
+        }
+        lappend list [list $kind $name]
+      }
+      lappend marker [lsort -unique $list]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      if {[llength $marker] != 2} {
+        error "eco check: box without its marker or sources in $report: $line"
+      }
+      lappend markers [list [lindex $marker 0] $layer [lindex $marker 1] [list $x0 $y0 $x1 $y1]]
+      set marker {}
+    } elseif {[string trim $line] ne ""} {
+      error "eco check: unread line in $report: $line"
+    }
+  }
+  if {[llength $marker] || [llength $markers] != $count} {
+    error "eco check: $count markers in $report, [llength $markers] read whole"
+  }
+  return $markers
+}
+
+# Markers between two nets, at least one of them rerouted, from a check in a
+# session of its own
+# The router keeps the block that it read at its first check for the rest of
+# the session, so a second check in one session read the wires of the first
+# again: in a trial on rel4b's ECO database, the round after the 20 nets of
+# the first markers were routed again read the same 18 markers at the same
+# places, though the new wires there were others. Each check therefore reads
+# the block afresh in a session of its own.
+proc eco_check_markers {block names prefix} {
+  global eco_route_script
+  foreach suffix {_in.odb _nets.txt _markers.txt _check.log} {
+    file delete -force $prefix$suffix
+  }
+  set file [open ${prefix}_nets.txt w]
+  puts $file [join $names \n]
+  close $file
+  write_db ${prefix}_in.odb
+  set file [open ${prefix}_check.tcl w]
+  puts $file [list source $eco_route_script]
+  puts $file [list eco_check_scratch $prefix [ord::thread_count]]
+  close $file
+  set failed [catch {exec openroad -no_init -exit ${prefix}_check.tcl > ${prefix}_check.log 2>@1} message]
+  file delete ${prefix}_in.odb
+  if {$failed} {
+    error "eco check: check session failed ($message), log in ${prefix}_check.log"
+  }
+  return [read_markers_file ${prefix}_markers.txt]
+}
+
+# Markers written by a check session, whose last line gives their count
+proc read_markers_file {path} {
+  if {![file exists $path]} {
+    error "eco check: no markers file $path from the check session"
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set last [lindex $lines end]
+  if {[lindex $last 0] ne "end" || [llength $last] != 4 || [lindex $last 1] != [llength $lines] - 1} {
+    error "eco check: markers file $path is not whole"
+  }
+  foreach line [lrange $lines 0 end-1] {
+    if {[llength $line] != 4 || [llength [lindex $line 3]] != 4} {
+      error "eco check: unread line in $path: $line"
+    }
+  }
+  lassign $last - count boxes single
+  puts "eco check: $boxes boxes, $count markers between a rerouted net and another, $single of a rerouted net alone (not counted)"
+  return [lrange $lines 0 end-1]
+}
+
+# Check session: the markers of every window, written one a line, and a last
+# line with their count, the number of boxes and the markers left out
+proc eco_check_scratch {prefix threads} {
+  set_thread_count $threads
+  read_db ${prefix}_in.odb
+  set block [ord::get_db_block]
+  set file [open ${prefix}_nets.txt]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set found [dict create]
+  set single 0
+  set boxes [eco_check_windows $block $names]
+  set index 0
+  foreach box $boxes {
+    incr index
+    foreach marker [eco_check_box $box ${prefix}_$index.rpt] {
+      set sources [lindex $marker 2]
+      set touches 0
+      foreach source $sources {
+        if {[lindex $source 0] eq "net" && [dict exists $wanted [lindex $source 1]]} {
+          set touches 1
+        }
+      }
+      if {!$touches} continue
+      if {[llength $sources] < 2} {
+        incr single
+        continue
+      }
+      dict set found $marker 1
+    }
+  }
+  set file [open ${prefix}_markers.txt w]
+  foreach marker [dict keys $found] {
+    puts $file [list {*}$marker]
+  }
+  puts $file [list end [dict size $found] [llength $boxes] $single]
+  close $file
+}
+
+# Rounds of check and route: the signal nets of every marker lose their wires
+# and are routed again together, held neighbours included, so that the router
+# checks them against each other as regular wires. Since every other wire is
+# held, a new marker can only touch a net routed in the round before, so each
+# round after the first checks those nets alone. Returns the markers left
+# after the last round.
+proc repair_route_markers {block rerouted build_dir rounds} {
+  set checked $rerouted
+  for {set round 1} {1} {incr round} {
+    set markers [eco_check_markers $block $checked $build_dir/eco_check_$round]
+    puts "eco check round $round: [llength $markers] router markers on [llength $checked] rerouted nets"
+    foreach marker $markers {
+      lassign $marker rule layer sources box
+      set names {}
+      foreach source $sources {
+        lappend names [join $source :]
+      }
+      puts "eco check:   $rule/$layer: [join $names { and }] at $box"
+    }
+    if {![llength $markers] || $round > $rounds} {
+      return $markers
+    }
+    set again [dict create]
+    foreach marker $markers {
+      foreach source [lindex $marker 2] {
+        lassign $source kind name
+        if {$kind ne "net"} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco check: no net $name"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set again $name 1
+      }
+    }
+    if {![dict size $again]} {
+      puts "eco check: the markers name no signal net to route again"
+      return $markers
+    }
+    foreach name [dict keys $again] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set folder $build_dir/eco_round_[expr {$round + 1}]
+    file delete -force $folder
+    file mkdir $folder
+    route_changed_nets $block [dict keys $again] $folder
+    set checked [dict keys $again]
+  }
+}
+
 # Scratch session: held nets as special wires, then the router
 proc eco_route_scratch {prefix threads} {
   global eco_route_tile eco_route_reach kept_tiles tile

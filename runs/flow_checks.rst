@@ -78,3 +78,47 @@ scratch copies of the clock stage's database:
 
 On the unchanged clock-stage database the SLVT line read ``SLVT 152 of
 53669 logic cells (0.3%)`` and the check passed without ``--routed``.
+
+The ECO stage's check of the router's markers after the scratch routes
+(``read_check_report`` and ``read_markers_file`` in ``flow/eco_route.tcl``)
+reads two files that it must not misread: the router's report of each check
+window and the markers file that the check session writes. Each reader was
+run in OpenROAD on a real file and on copies made bad by hand. The real
+report was window 4 of the first check on rel4b's ECO database (76 markers);
+the real markers file was that check's (18 markers). Both read whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - what it printed
+   * - report present (``read_check_report``)
+     - no report at the path
+     - ``eco check: the router wrote no report .../missing.rpt``
+   * - every marker whole (``read_check_report``)
+     - the first marker's ``srcs:`` line deleted
+     - ``eco check: box without its marker or sources in .../no_srcs.rpt``
+   * - no line unread (``read_check_report``)
+     - a line ``total 3`` added at the end
+     - ``eco check: unread line in .../extra_line.rpt: total 3``
+   * - every source read (``read_check_report``)
+     - ``net:net4928`` written as ``net net4928``
+     - ``eco check: unread source 'net' in .../bad_source.rpt``
+   * - report whole (``read_check_report``)
+     - the last line (the last marker's box) cut off
+     - ``eco check: 76 markers in .../cut.rpt, 75 read whole``
+   * - markers file present (``read_markers_file``)
+     - no file at the path
+     - ``eco check: no markers file .../m_missing.txt from the check session``
+   * - markers file whole (``read_markers_file``)
+     - the last line (``end 2 8 0``) left out; and one marker of two left out
+       with the last line kept
+     - ``eco check: markers file .../m_noend.txt is not whole`` and the same
+       for ``m_short.txt``
+   * - every marker line read (``read_markers_file``)
+     - a marker with one source and a box of two numbers
+     - ``eco check: unread line in .../m_badline.txt: ...``
+
+Each failure is a Tcl error, which stops the ECO stage.

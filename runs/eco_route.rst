@@ -94,3 +94,62 @@ and ``extract_parasitics`` had already rewritten every net's wire there. The
 comparison of held wires before and after the route ran on those rewritten
 wires, so it could not see that change (run record "Release build rel3").
 The extraction now runs in a session of its own.
+
+Router check after the scratch routes
+-------------------------------------
+
+rel4b's ECO database failed sign-off's routing check with 18 router markers
+in 7 rules (corner spacing on M2 to M5, end-of-line keep-out and spacing on
+M4 and M5). Each lay between a net that the ECO had routed again and a
+neighbour that the scratch session held as special wiring, though every
+scratch route had ended with no violation (run record "Release build
+rel4"). Sign-off's DRC read 2 markers of M4.S.2 at one of those places.
+
+The ECO stage therefore checks the merged wires with the router
+(``repair_route_markers`` in ``flow/eco_route.tcl``, called by
+``flow/eco.tcl``):
+
+- ``drt::check_drc`` runs on windows over the wires of the rerouted nets:
+  20 um tiles within 1 um of a wire, each row's run of tiles one box.
+- A marker counts when one of its sources is a rerouted net and it has two
+  sources or more. Markers of one net alone are left out. The same check on
+  rel4's routed database before the ECO, whose last pass the router had
+  ended with no violation, reads such markers too (same-net spacing and
+  end-of-line of ``_06437_`` on M2 at (91.79, 39.87) um, a net that the ECO
+  did not touch). A scratch router has already held each rerouted net to
+  its own rules.
+- The signal nets of every counted marker lose their wires and are routed
+  again together in a scratch session, which then holds neither of a pair
+  as special wiring. The next round checks only the nets just routed, since
+  every other wire was held. Up to three rounds run; the markers left are
+  printed, and sign-off judges them.
+
+The router keeps the block that it read at its first check for the rest of
+the session. In the first trial, the check after the second round read the
+same 18 markers at the same places, though the wires of those nets had
+changed. Each check now reads the block afresh in an OpenROAD session of its
+own, written out for it.
+
+Trial on rel4b's ECO database (6 threads, outside the flow, ``eco.odb`` of
+rel4b with the 157 nets of its two scratch groups as the rerouted nets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - result
+   * - check, round 1
+     - 8 boxes; 18 markers between a rerouted net and another, the same 18
+       (nets, rules and places) that sign-off's routing check of rel4b read;
+       none of a rerouted net alone
+   * - route, round 2
+     - 20 nets (both nets of each marker) in one group: 1,015 of 6,072 tiles
+       kept, 41 violations after the first pass, 0 after the fifth
+   * - check, round 2
+     - 7 boxes over the 20 nets; 0 markers
+   * - time
+     - 21 minutes 17 seconds, of which each check took about 8 minutes
+
+The trial did not run sign-off on its result; the release builds that
+follow it do.

@@ -229,3 +229,12 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 0
      - 18 router markers on the ECO database
      - 7,218 (sign-off cell area, macros excluded)
+   * - rel6
+     - Release build rel5 (release_fifth), rel4's routed database (c5847ea) through the ECO with the router check at 4d8f966, sign-off at 45559c9, 8 threads
+     - full sign-off, SIGNOFF PASS (28 passed); at 4d8f966 it failed only on the two stale pending rows
+     - +11.6 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 18 router markers after the ECO's scratch routes, 0 after its second round; 0 at sign-off, 0 deck markers
+     - 7,218 (sign-off cell area, macros excluded)

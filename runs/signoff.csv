@@ -8,8 +8,8 @@ genzano_lfc,exceptions,9
 genzano_lfc,hold_slack_ns,0.0027
 genzano_lfc,max_delays_ns,0.889
 genzano_lfc,period_ns,0.889
-genzano_lfc,power_mw,77.8011
-genzano_lfc,setup_slack_ns,0.011554
+genzano_lfc,power_mw,77.8021
+genzano_lfc,setup_slack_ns,0.011566
 genzano_lfc,synth_cells,46840
 genzano_lfc,timed_endpoints,50070
-genzano_lfc,wire_length_um,440988
+genzano_lfc,wire_length_um,440996

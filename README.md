@@ -20,33 +20,30 @@ by unit (sector input cyan, shuffle blue, conversion lanes orange, merge
 green, slot table purple, drain red, register set brown), other cells grey,
 pins black, the notch light grey. Fill and wires are not drawn.
 
-**The design is not signed off, and no release has been made.** The last
-whole sign-off run is rel4b (run record "Release build rel4"): a fresh
-clone routed on 8 threads from c5847ea, whose routed database then went
-through `make signoff SIGNOFF_FLAGS=--record` at 3e711d3. Every stage
-before the ECO has the same inputs at both commits, so make ran only the
-ECO and what follows it at 3e711d3. Its verdict was SIGNOFF FAIL, with 26
-checks passed: setup, hold and capture-mode hold at every corner (func SS
-+11.6 ps, FF hold +2.7 ps), clock pin slew (42.9 ps at TT against 60), the
-port registers against the mean arrival (38.2 ps against 44.45), the static
-IR drop (1.31% on VDD and 1.52% on VSS against 3%), power, gatesim (22 of
-22 on both netlists), equiv, lvs, rtl, structure, crossings, parasitics,
-electrical and the goals. It failed on two, and each stands in
-`signoff/pending`:
-
-- Routing: 18 router markers in 7 rules (corner spacing and end-of-line)
-  on the ECO database. Each lies between a net that the ECO routed again
-  and a neighbour that its scratch session held as special wiring. The
-  route before the ECO converged with no marker.
-- DRC: 2 markers of M4 spacing at one of those places.
+**The design is signed off: rel6 ended SIGNOFF PASS, with our own checks
+passing and an empty `signoff/pending`. Release 1.0 (one `make signoff` and
+`make handoff` from a clean checkout) has not been made yet.** rel6 (run
+record "Release build rel5") is rel4's routed database, a fresh clone routed
+on 8 threads from c5847ea, taken through the ECO at 4d8f966 and signed off
+at 45559c9 with `make signoff SIGNOFF_FLAGS=--record`. Every stage before
+the ECO has the same inputs at those commits, so make ran only the ECO and
+what follows it. All 28 checks that had something to judge passed: setup,
+hold and capture-mode hold at every corner (func SS +11.6 ps, FF hold
++2.7 ps), clock pin slew (42.9 ps at TT against 60), the port registers
+against the mean arrival (38.2 ps against 44.45), the static IR drop
+(1.31% on VDD and 1.53% on VSS against 3%), power, gatesim (22 of 22), equiv,
+lvs, routing and drc (no marker), rtl, structure, crossings, parasitics,
+electrical and the goals.
 
 The ECO is needed: without it, setup at SS was -5.7 ps and one clock pin
-read 66.0 ps at TT on the routed database.
+read 66.0 ps at TT on the routed database. Its scratch routes left 18
+router markers between rerouted and held nets, which its router check then
+found and routed again (run record "ECO route of the changed nets").
 
-runs/signoff.csv holds rel4b's figures, written by `--record`.
-`make handoff` ran on rel4b after its sign-off, and the integration notes
-(doc/integration.rst) give rel4b's figures (run record "Hand-off views and
-their checks"). Those views are of a database that is not signed off.
+runs/signoff.csv holds rel6's figures, written by `--record`. The
+integration notes (doc/integration.rst) and the hand-off record still give
+rel4b's figures, from the same routed database before the router check;
+rel4b failed sign-off on those 18 markers.
 
 The RTL is frozen (the plan, section RTL freeze). The outline at 46%
 utilization of the L is a bounding box of 183.6 by 131.76 um less a
@@ -60,22 +57,22 @@ from a report, a review finding or a failing test, given in its commit.
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +11.6 ps at SS, extracted (after the ECO; -5.7 ps on the routed database) | rel4b (c5847ea routed, 3e711d3 from the ECO on) |
-| hold at FF and every corner | 0 ps | +2.7 ps at FF, +19.5 ps at SS, +11.3 ps at TT | rel4b |
-| capture mode at 200 MHz | 0 ps | hold +2.7 ps at FF, setup +815 ps at SS | rel4b |
-| clock pin slew | 60 ps at TT | 42.9 ps (66.0 ps on the routed database, 65.96 ps at rel3's sign-off) | rel4b |
-| cells | about 50,000 (limit 100,000) | 46,840 synthesized, 56,329 at the end (taps and fill excluded) | rel4b |
-| utilization of the L | 46% at start | 46.2% placed, 51.5% at the end | rel4b |
-| SLVT share | at most 28% of cells | 0.4% (250 of 56,329) | rel4b |
-| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um at the end | rel4b |
-| port registers against the mean arrival | 5% of the period (44.45 ps) | 38.2 ps at SS, 34.2 ps at TT, 32.0 ps at FF (48.9 ps at SS in rel2, before the early registers got their buffers) | rel4b |
-| scan | 16 chains within one flip-flop | 16 chains of 461 to 462 with one lockup latch, shift simulation passed | rel4b |
+| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +11.6 ps at SS, extracted (after the ECO; -5.7 ps on the routed database) | rel6 (c5847ea routed, 4d8f966 from the ECO on, signed off at 45559c9) |
+| hold at FF and every corner | 0 ps | +2.7 ps at FF, +19.5 ps at SS, +11.3 ps at TT | rel6 |
+| capture mode at 200 MHz | 0 ps | hold +2.7 ps at FF, setup +815 ps at SS | rel6 |
+| clock pin slew | 60 ps at TT | 42.9 ps (66.0 ps on the routed database, 65.96 ps at rel3's sign-off) | rel6 |
+| cells | about 50,000 (limit 100,000) | 46,840 synthesized, 56,329 at the end (taps and fill excluded) | rel6 |
+| utilization of the L | 46% at start | 46.2% placed, 51.5% at the end | rel6 |
+| SLVT share | at most 28% of cells | 0.4% (250 of 56,329) | rel6 |
+| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um at the end | rel6 |
+| port registers against the mean arrival | 5% of the period (44.45 ps) | 38.2 ps at SS, 34.2 ps at TT, 32.0 ps at FF (48.9 ps at SS in rel2, before the early registers got their buffers) | rel6 |
+| scan | 16 chains within one flip-flop | 16 chains of 461 to 462 with one lockup latch, shift simulation passed | rel6 |
 | sector to slot SRAM | within 10 cycles | 9 at worst, measured at the macro write port on RTL and on both netlists | run record "Bench checks at the slot memory write port" (07b07be) |
-| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | rel4b (bench run test=workload) |
-| line and branch coverage | 90% each | 100% and 99.5% | rel4b |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (2 survivors listed) | rel4b |
-| static IR drop | 3% per rail | 1.31% on VDD (9.1 mV), 1.53% on VSS (10.7 mV) at 77.8 mW | rel4b |
-| DRC, LVS, router markers | none | LVS passed; 0 router markers after routing; 18 router markers and 2 deck markers (M4.S.2) on the ECO database (pending) | rel4b |
+| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | rel6 (bench run test=workload) |
+| line and branch coverage | 90% each | 100% and 99.5% | rel6 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (2 survivors listed) | rel6 |
+| static IR drop | 3% per rail | 1.31% on VDD (9.1 mV), 1.53% on VSS (10.7 mV) at 77.8 mW | rel6 |
+| DRC, LVS, router markers | none | none: LVS passed, 0 router markers and 0 deck markers on the ECO database (18 router markers after the ECO's scratch routes, 0 after its router check) | rel6 |
 | detailed routing time | under an hour on 8 threads | 2 h 45 min, 13,692 markers after the first pass (14,125 in rel2, 13,606 before the spread placement) | rel4 |
 
 Run records are in runs/, each under its title, with the run table in
@@ -121,11 +118,12 @@ Every stage runs on 8 threads, pinned in the Makefile, because the detailed
 router repeats a result exactly only at a fixed thread count (rel3 and rel4
 gave the same markers after every pass). On this machine, synthesis to
 global routing takes about 40 minutes (rel4) and the detailed router 2
-hours 45 minutes (rel4). In rel4b the ECO took 28 minutes beside other runs, and `make
-signoff` from the views on 26 minutes. The ECO stage keeps the routed
+hours 45 minutes (rel4). In rel6 the ECO took 36 minutes beside another build, and `make
+signoff` from the views on 25 minutes. The ECO stage keeps the routed
 database when its repair changes no cell. Otherwise it routes only the
-changed nets, in scratch sessions that hold every other wire (run record
-"ECO route of the changed nets"). These run outside CI.
+changed nets, in scratch sessions that hold every other wire, then checks
+the merged wires with the router and routes the nets of each marker again
+together, up to three rounds (run record "ECO route of the changed nets"). These run outside CI.
 `ROUTE_LAST_PASS=0` stops the router after its first pass, and
 `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
 

@@ -660,8 +660,9 @@ early figure. The ``capture`` mode times that case, with both clocks at 200
 MHz and every port at 40% of the period. Hold repair must see it too. After
 routing, the ECO stage extracts parasitics and repairs slew, setup and hold
 in ``func``, then sets the source latency of ``axi_clk`` to 0 and repairs
-hold again. It then legalizes only the new and resized cells and routes
-again only the nets whose pins changed. rel4b's sign-off passed hold in
+hold again. It then legalizes only the new and resized cells, routes
+again only the nets whose pins changed, checks the merged wires with the
+router and routes the nets of each marker again together. rel4b's sign-off passed hold in
 ``capture`` at every corner, so the integration notes allow both clocks in
 one capture cycle on a database that passes it, and one clock per capture
 cycle otherwise.

@@ -89,5 +89,14 @@ run's report.json:
    * - wire length
      - 440,996 um, 579,929 vias
 
+``signoff run signoff/genzano_lfc.toml --release`` (the release bars,
+with nothing allowed open) then ran on the same database at f008149, with
+its own output folder, in 25 minutes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS genzano_lfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed against runs/signoff.csv as committed from rel6.
+
 rel6 is not the release: its route was built at c5847ea and its ECO at
 4d8f966, so it was not one ``make signoff`` from a clean checkout.

@@ -338,3 +338,46 @@ As on quick-route1, the models are optimistic on hold and on clock to
 output, by more than there (48, 31 and 23 ps of hold then). The
 integration notes give the margins that the top must add from these
 figures.
+
+rel5 (release 1.0)
+------------------
+
+``make handoff`` ran in rel5's build folder at 3f68c13, straight after its
+``make signoff SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS (run record
+"Release build rel5"), so the views are those that the sign-off read, from
+the signed-off database. No file was copied and no target was skipped. It
+took about 4 minutes (the views and models had been built by ``make
+signoff``) and ended with exit 0. The abstract check::
+
+    outline: 183.6 by 131.76 um, notch 73.44 by 58.32 um from (110.16, 73.44), on 15 obstruction layers
+    pins: 1032 in the LEF, 1032 in the GDS, 1064 LEF shapes
+    sides: notch horizontal 281, notch vertical 264, south 219, supply 2, west 266
+    check_abstract: LEF and GDS agree
+
+The sampled arcs of the three timing models against the block's own timing
+(ps, block less model, the range over the sampled ports and both edges)
+have the same ranges as rel4b's to 0.1 ps; the absolute values moved by
+0.02 ps at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup, ``l1_data[0]``, ``l1_data[255]``, ``l1_valid``
+     - -12.9 to -3.1
+     - -5.0 to +1.8
+     - -1.6 to +3.6
+   * - clock to output, ``wr_data[0]``, ``wr_data[511]``, ``wr_valid``
+     - +38.4 to +42.5
+     - +24.4 to +27.1
+     - +17.4 to +18.6
+   * - hold, ``scan_in[0]``, ``scan_in[15]``
+     - +51.6 to +58.2
+     - +33.7 to +37.9
+     - +24.6 to +27.6
+
+The margins that the integration notes ask of the top (59, 38 and 28 ps of
+hold at SS, TT and FF) therefore stand for release 1.0.

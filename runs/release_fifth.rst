@@ -100,3 +100,70 @@ The record check passed against runs/signoff.csv as committed from rel6.
 
 rel6 is not the release: its route was built at c5847ea and its ECO at
 4d8f966, so it was not one ``make signoff`` from a clean checkout.
+
+rel5: synthesis to detailed route
+---------------------------------
+
+rel5 is a fresh clone of 845198c with an empty build folder and
+``../shared`` copied beside it, read-only. ``make route`` ran there on 8
+threads from 19:39 UTC. Synthesis to the clock stage took 19.5 minutes and
+global routing 23, with the same figures as rel3 and rel4 (the netlist is
+byte-identical to rel4's)::
+
+    global route ss: setup -177.6 ps, TNS -1296.3 ps, hold -20.7 ps
+    second round ss: setup -1.7 ps, TNS -1.7 ps, hold 10.4 ps
+    second round ff: setup 226.4 ps, TNS 0.0 ps, hold 10.0 ps
+
+The detailed router left the same markers after each pass as rel3 and
+rel4, which shows again that the route repeats at the pinned thread count::
+
+    13692, 1843, 1291, 81, 6, 7, 5, 0
+
+It took 3 hours 1 minute of elapsed time beside rel6's ECO and sign-off
+runs and a CI run (19 hours 59 minutes of processor time, against 19 hours
+58 minutes in rel4; peak 20.1 GB). The target of 5,000 markers after the
+first pass and one hour of routing was missed, as before.
+
+When the route ended, the clone moved on to the release commit, 3f68c13,
+and ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff`` ran
+there. Every stage before the ECO has the same inputs at 845198c and
+3f68c13 (the commits between them change the ECO's two scripts, the Makefile's
+line that prints the ECO's log, the pending list, documents and records
+only), so make found their content stamps unchanged and ran the ECO
+and every stage after it. rel5 is therefore not strictly one ``make
+signoff`` from a clean checkout of 3f68c13, but every file that make built
+was built from inputs equal to that commit's.
+
+
+rel5: ECO and sign-off (release 1.0)
+------------------------------------
+
+The ECO took 32 minutes 49 seconds and gave rel6's figures at every step:
+the clock net ``clkbuf_4_7__f_clk_regs`` sized up twice and split (66.0 to
+42.9 ps at TT), one buffer added, 157 nets routed again in two groups, and
+then the router check::
+
+    eco check round 1: 18 router markers on 157 rerouted nets
+    eco route: 20 nets routed in 1 groups, 0 violations, 56592 held nets unchanged
+    eco check round 2: 0 router markers on 20 rerouted nets
+    eco check: 0 router markers left after the last round
+    eco routed ss: setup 11.6 ps, TNS 0.0 ps, hold 19.5 ps
+    eco routed ff: setup 239.1 ps, TNS 0.0 ps, hold 2.7 ps
+    eco routed clock pins: worst slew 42.9 ps at TT (limit 60.0 ps)
+
+The router check (from the end of the second scratch group to the end of
+the second check) took 15 minutes of it. ``make signoff
+SIGNOFF_FLAGS=--record`` took 57 minutes 24 seconds from the start of the
+ECO, of which the sign-off run itself took 22 minutes, and ended::
+
+    SIGNOFF PASS genzano_lfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+followed by our own checks (``check_scan: PASS``, ``FOURSTATE PASS 70
+clk and 35 axi_clk edges``, the slice check ``PASS``), exit 0.
+``--record`` left runs/signoff.csv unchanged, and every figure of the
+run's report.json equals rel6's but the RTL simulation time, so the table
+of rel6 above gives rel5's figures too. ``make picture-final`` on rel5's
+final database wrote a picture byte-identical to the committed one.
+
+``make handoff`` then ran in the same build folder (run record "Hand-off
+views and their checks", section rel5).

@@ -238,3 +238,12 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 0
      - 18 router markers after the ECO's scratch routes, 0 after its second round; 0 at sign-off, 0 deck markers
      - 7,218 (sign-off cell area, macros excluded)
+   * - rel5
+     - Release build rel5 (release_fifth), fresh clone of 845198c routed, then the ECO, sign-off and hand-off at 3f68c13 (release 1.0), 8 threads
+     - full sign-off, SIGNOFF PASS (28 passed), own checks passed; hand-off views built and checked
+     - +11.6 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 router markers after routing (13,692 after the first pass, 3 h 1 min); 18 after the ECO's scratch routes, 0 after its second round; 0 at sign-off, 0 deck markers
+     - 7,218 (sign-off cell area, macros excluded)

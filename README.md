@@ -13,37 +13,39 @@ notch holds the neighbouring register-file bank.
 
 ![Final layout](doc/images/final.png)
 
-The picture is the final database of rel4b, a build of the second floorplan
-routed to convergence (made by `flow/layout_picture.py`, as `make picture-final`
-does): macros dark grey with their pin edge in yellow, registers coloured
-by unit (sector input cyan, shuffle blue, conversion lanes orange, merge
-green, slot table purple, drain red, register set brown), other cells grey,
-pins black, the notch light grey. Fill and wires are not drawn.
+The picture is the final database of rel5, the build of release 1.0
+(made by `flow/layout_picture.py`, as `make picture-final` does): macros
+dark grey with their pin edge in yellow, registers coloured by unit (sector
+input cyan, shuffle blue, conversion lanes orange, merge green, slot table
+purple, drain red, register set brown), other cells grey, pins black, the
+notch light grey. Fill and wires are not drawn.
 
-**The design is signed off: rel6 ended SIGNOFF PASS, with our own checks
-passing and an empty `signoff/pending`. Release 1.0 (one `make signoff` and
-`make handoff` from a clean checkout) has not been made yet.** rel6 (run
-record "Release build rel5") is rel4's routed database, a fresh clone routed
-on 8 threads from c5847ea, taken through the ECO at 4d8f966 and signed off
-at 45559c9 with `make signoff SIGNOFF_FLAGS=--record`. Every stage before
-the ECO has the same inputs at those commits, so make ran only the ECO and
-what follows it. All 28 checks that had something to judge passed: setup,
-hold and capture-mode hold at every corner (func SS +11.6 ps, FF hold
-+2.7 ps), clock pin slew (42.9 ps at TT against 60), the port registers
-against the mean arrival (38.2 ps against 44.45), the static IR drop
-(1.31% on VDD and 1.53% on VSS against 3%), power, gatesim (22 of 22), equiv,
-lvs, routing and drc (no marker), rtl, structure, crossings, parasitics,
-electrical and the goals.
+**The block is signed off. Release 1.0 is commit 3f68c13, tagged `v1.0`:
+rel5 ended SIGNOFF PASS with our own checks passing and an empty
+`signoff/pending`, and `make handoff` built and checked the hand-off views
+from it.** rel5 (run record "Release build rel5") is a fresh clone routed
+on 8 threads from 845198c, which then moved to 3f68c13 for `make signoff
+SIGNOFF_FLAGS=--record` and `make handoff`. Every stage before the ECO has
+the same inputs at both commits, so make ran only the ECO and what follows
+it; every file it built comes from inputs equal to 3f68c13's. All 28
+checks that had something to judge passed: setup, hold and capture-mode
+hold at every corner (func SS +11.6 ps, FF hold +2.7 ps), clock pin slew
+(42.9 ps at TT against 60), the port registers against the mean arrival
+(38.2 ps against 44.45), the static IR drop (1.31% on VDD and 1.53% on VSS
+against 3%), power, gatesim (22 of 22), equiv, lvs, routing and drc (no
+marker), rtl, structure, crossings, parasitics, electrical and the goals.
+`signoff run --release` passed (29 checks, the record within 2%) on rel6,
+the routed database of rel4 taken through the same ECO, whose figures equal
+rel5's.
 
 The ECO is needed: without it, setup at SS was -5.7 ps and one clock pin
 read 66.0 ps at TT on the routed database. Its scratch routes left 18
 router markers between rerouted and held nets, which its router check then
 found and routed again (run record "ECO route of the changed nets").
 
-runs/signoff.csv holds rel6's figures, written by `--record`. The
-integration notes (doc/integration.rst) and the hand-off record still give
-rel4b's figures, from the same routed database before the router check;
-rel4b failed sign-off on those 18 markers.
+runs/signoff.csv holds rel5's figures, written by `--record` (the same as
+rel6's, the routed database of rel4 taken through the same ECO). The
+integration notes (doc/integration.rst) give rel5's figures.
 
 The RTL is frozen (the plan, section RTL freeze). The outline at 46%
 utilization of the L is a bounding box of 183.6 by 131.76 um less a
@@ -57,23 +59,47 @@ from a report, a review finding or a failing test, given in its commit.
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +11.6 ps at SS, extracted (after the ECO; -5.7 ps on the routed database) | rel6 (c5847ea routed, 4d8f966 from the ECO on, signed off at 45559c9) |
-| hold at FF and every corner | 0 ps | +2.7 ps at FF, +19.5 ps at SS, +11.3 ps at TT | rel6 |
-| capture mode at 200 MHz | 0 ps | hold +2.7 ps at FF, setup +815 ps at SS | rel6 |
-| clock pin slew | 60 ps at TT | 42.9 ps (66.0 ps on the routed database, 65.96 ps at rel3's sign-off) | rel6 |
-| cells | about 50,000 (limit 100,000) | 46,840 synthesized, 56,329 at the end (taps and fill excluded) | rel6 |
-| utilization of the L | 46% at start | 46.2% placed, 51.5% at the end | rel6 |
-| SLVT share | at most 28% of cells | 0.4% (250 of 56,329) | rel6 |
-| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um at the end | rel6 |
-| port registers against the mean arrival | 5% of the period (44.45 ps) | 38.2 ps at SS, 34.2 ps at TT, 32.0 ps at FF (48.9 ps at SS in rel2, before the early registers got their buffers) | rel6 |
-| scan | 16 chains within one flip-flop | 16 chains of 461 to 462 with one lockup latch, shift simulation passed | rel6 |
+| clock at SS with 5% OCV, 27 ps uncertainty, scan flops | 889 ps | func: WNS +11.6 ps at SS, extracted (after the ECO; -5.7 ps on the routed database) | rel5 (845198c routed, 3f68c13 from the ECO on) |
+| hold at FF and every corner | 0 ps | +2.7 ps at FF, +19.5 ps at SS, +11.3 ps at TT | rel5 |
+| capture mode at 200 MHz | 0 ps | hold +2.7 ps at FF, setup +815 ps at SS | rel5 |
+| clock pin slew | 60 ps at TT | 42.9 ps (66.0 ps on the routed database, 65.96 ps at rel3's sign-off) | rel5 |
+| cells | about 50,000 (limit 100,000) | 46,840 synthesized, 56,329 at the end (taps and fill excluded) | rel5 |
+| utilization of the L | 46% at start | 46.2% placed, 51.5% at the end | rel5 |
+| SLVT share | at most 28% of cells | 0.4% (250 of 56,329) | rel5 |
+| slice registers at their sites | within 1 um | 2,810 registers, worst 0.000 um at the end | rel5 |
+| port registers against the mean arrival | 5% of the period (44.45 ps) | 38.2 ps at SS, 34.2 ps at TT, 32.0 ps at FF (48.9 ps at SS in rel2, before the early registers got their buffers) | rel5 |
+| scan | 16 chains within one flip-flop | 16 chains of 461 to 462 with one lockup latch, shift simulation passed | rel5 |
 | sector to slot SRAM | within 10 cycles | 9 at worst, measured at the macro write port on RTL and on both netlists | run record "Bench checks at the slot memory write port" (07b07be) |
-| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | rel6 (bench run test=workload) |
-| line and branch coverage | 90% each | 100% and 99.5% | rel6 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (2 survivors listed) | rel6 |
-| static IR drop | 3% per rail | 1.31% on VDD (9.1 mV), 1.53% on VSS (10.7 mV) at 77.8 mW | rel6 |
-| DRC, LVS, router markers | none | none: LVS passed, 0 router markers and 0 deck markers on the ECO database (18 router markers after the ECO's scratch routes, 0 after its router check) | rel6 |
-| detailed routing time | under an hour on 8 threads | 2 h 45 min, 13,692 markers after the first pass (14,125 in rel2, 13,606 before the spread placement) | rel4 |
+| RGBA8 throughput | at most 8.4 cycles a warp | 8.000 | rel5 (bench run test=workload) |
+| line and branch coverage | 90% each | 100% and 99.5% | rel5 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (2 survivors listed) | rel5 |
+| static IR drop | 3% per rail | 1.31% on VDD (9.1 mV), 1.53% on VSS (10.7 mV) at 77.8 mW | rel5 |
+| DRC, LVS, router markers | none | none: LVS passed, 0 router markers and 0 deck markers on the ECO database (18 router markers after the ECO's scratch routes, 0 after its router check) | rel5 |
+| detailed routing time | under an hour on 8 threads | not met: 3 h 1 min beside other runs (2 h 45 min in rel4), 13,692 markers after the first pass (14,125 in rel2, 13,606 before the spread placement) | rel5 |
+
+## Release 1.0
+
+- Commit: 3f68c13, tagged `v1.0`. Built as rel5 on 8 threads (run record
+  "Release build rel5"): `make route` in a fresh clone of 845198c, whose
+  inputs to every stage before the ECO equal 3f68c13's, then `make signoff
+  SIGNOFF_FLAGS=--record` and `make handoff` at 3f68c13.
+- Verdict: SIGNOFF PASS, 28 checks passed, not applicable: frozen, antenna
+  (the kit has no antenna rules), rebuilt, levels, faults and record (the
+  run wrote the record). Our own checks passed. `signoff run --release` on
+  rel6, whose figures equal rel5's: SIGNOFF PASS, 29 passed.
+- Open rows of `signoff/pending`: none.
+- Misses that are not sign-off checks: detailed routing took 3 hours 1
+  minute against the aim of one hour, with 13,692 markers after the first
+  pass against 5,000.
+- Hand-off (`make handoff`, into `build/genzano_lfc/handoff/`): the GDS with
+  fill, the abstract LEF of the L, the final netlist and one without
+  physical cells, SPEF at SS, TT and FF (one extraction with the rules that sign-off uses), the SDC
+  of `func`, `shift` and `capture`, and Liberty models at SS, TT and FF,
+  each written in its own session. The abstract was checked against the
+  GDS, and sampled arcs of each model against the block's own timing (run
+  record "Hand-off views and their checks", section rel5). The integration
+  notes (doc/integration.rst) give the figures that the chip needs, from
+  rel5.
 
 Run records are in runs/, each under its title, with the run table in
 runs/table.rst. Figures at placement use the platform's per-layer wire
@@ -116,15 +142,19 @@ hand-off views in one folder after checking the abstract against the GDS
 and the Liberty models against the block's own timing.
 
 Every stage runs on 8 threads, pinned in the Makefile, because the detailed
-router repeats a result exactly only at a fixed thread count (rel3 and rel4
-gave the same markers after every pass). On this machine, synthesis to
-global routing takes about 40 minutes (rel4) and the detailed router 2
-hours 45 minutes (rel4). In rel6 the ECO took 36 minutes beside another build, and `make
-signoff` from the views on 25 minutes. The ECO stage keeps the routed
+router repeats a result exactly only at a fixed thread count (rel3, rel4
+and rel5 gave the same markers after every pass). Run times of release 1.0
+(rel5) on this machine, from a fresh clone: synthesis to global routing 43
+minutes, detailed routing 3 hours 1 minute (2 hours 45 minutes in rel4,
+which ran alone), so `make route` about 3 hours 45 minutes; then `make
+signoff` 57 minutes (the ECO 33, fill, views and models 3, the `signoff`
+run 22 and our own checks 2), and `make handoff` about 4 minutes more. A
+whole release is therefore about 4 hours 45 minutes. The ECO stage keeps the routed
 database when its repair changes no cell. Otherwise it routes only the
 changed nets, in scratch sessions that hold every other wire, then checks
 the merged wires with the router and routes the nets of each marker again
-together, up to three rounds (run record "ECO route of the changed nets"). These run outside CI.
+together, up to three rounds (run record "ECO route of the changed nets").
+These run outside CI.
 `ROUTE_LAST_PASS=0` stops the router after its first pass, and
 `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
 

@@ -193,4 +193,6 @@ A second reading of the plan found three more cases.
        passed capture hold at every corner (+2.7 ps at FF), so the
        integration notes now allow both clocks in one capture cycle on a
        database that passes it (run records "Capture-mode hold between clk
-       and axi_clk" and "Release build rel4").
+       and axi_clk" and "Release build rel4"). rel5, the signed-off build
+       of release 1.0, passed it too (+2.7 ps at FF; run record "Release
+       build rel5").

@@ -166,4 +166,9 @@ of rel6 above gives rel5's figures too. ``make picture-final`` on rel5's
 final database wrote a picture byte-identical to the committed one.
 
 ``make handoff`` then ran in the same build folder (run record "Hand-off
-views and their checks", section rel5).
+views and their checks", section rel5), and ``signoff run
+signoff/genzano_lfc.toml --release`` ran on the same database at 3f68c13,
+with its own output folder, in 18 minutes beside a CI run::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS genzano_lfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -34,9 +34,9 @@ hold at every corner (func SS +11.6 ps, FF hold +2.7 ps), clock pin slew
 (38.2 ps against 44.45), the static IR drop (1.31% on VDD and 1.53% on VSS
 against 3%), power, gatesim (22 of 22), equiv, lvs, routing and drc (no
 marker), rtl, structure, crossings, parasitics, electrical and the goals.
-`signoff run --release` passed (29 checks, the record within 2%) on rel6,
-the routed database of rel4 taken through the same ECO, whose figures equal
-rel5's.
+`signoff run --release` (the release bars, nothing open) on the same
+database then ended SIGNOFF PASS too, with 29 checks passed and the record
+within 2%.
 
 The ECO is needed: without it, setup at SS was -5.7 ps and one clock pin
 read 66.0 ps at TT on the routed database. Its scratch routes left 18
@@ -86,7 +86,7 @@ from a report, a review finding or a failing test, given in its commit.
 - Verdict: SIGNOFF PASS, 28 checks passed, not applicable: frozen, antenna
   (the kit has no antenna rules), rebuilt, levels, faults and record (the
   run wrote the record). Our own checks passed. `signoff run --release` on
-  rel6, whose figures equal rel5's: SIGNOFF PASS, 29 passed.
+  the same database at 3f68c13: SIGNOFF PASS, 29 passed.
 - Open rows of `signoff/pending`: none.
 - Misses that are not sign-off checks: detailed routing took 3 hours 1
   minute against the aim of one hour, with 13,692 markers after the first

@@ -123,9 +123,8 @@ cases and runs the four-state reset simulation (`make check-fourstate`),
 then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone of 45559c9 took 13 minutes 30 seconds on
-this 15-core machine, with an empty HOME and a detailed route running
-beside it.
+the placed database. A clean clone of 5b45ff1 took 13 minutes 27 seconds on
+this 15-core machine, with an empty HOME and a sign-off run beside it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make

@@ -104,8 +104,8 @@ rel6 is not the release: its route was built at c5847ea and its ECO at
 rel5: synthesis to detailed route
 ---------------------------------
 
-rel5 is a fresh clone of 845198c with an empty build folder and
-``../shared`` copied beside it, read-only. ``make route`` ran there on 8
+rel5 is a fresh clone of 845198c with an empty build folder and the
+locked limits beside it, read-only. ``make route`` ran there on 8
 threads from 19:39 UTC. Synthesis to the clock stage took 19.5 minutes and
 global routing 23, with the same figures as rel3 and rel4 (the netlist is
 byte-identical to rel4's)::

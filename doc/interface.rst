@@ -193,7 +193,7 @@ Ports
    * - ``axi_bresp``
      - out
      - 2
-     - always 0 (OKAY)
+     - OKAY or SLVERR (see Register set), 0 while ``axi_bvalid`` is low
    * - ``axi_arvalid``, ``axi_arready``
      - in, out
      - 1, 1
@@ -217,7 +217,7 @@ Ports
    * - ``axi_rresp``
      - out
      - 2
-     - always 0 (OKAY)
+     - OKAY or SLVERR (see Register set), 0 while ``axi_rvalid`` is low
 
 
 Handshakes
@@ -566,9 +566,40 @@ from the next edge.
 
 RW registers take the write data byte by byte under ``axi_wstrb``. A WC
 register reads its count, and any write to it with a nonzero ``axi_wstrb``
-clears it, whatever the data. Unused bits read 0. Every other address reads
-0 and ignores writes. The enables are reset by ``axi_rst_n``, and the status
-and counters by ``rst_n``.
+clears it, whatever the data. Unused bits read 0. The enables are reset by
+``axi_rst_n``, and the status and counters by ``rst_n``.
+
+Only address bits 11:2 select a register, and ``axi_awprot`` and
+``axi_arprot`` are ignored. An access to an offset that names no register
+(0x00C, and 0x024 to 0xFFC) is answered with SLVERR, and so is a write to
+``SLOT_STATUS``. Such a read returns 0 and such a write changes nothing.
+Every other access is answered with OKAY.
+
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - access
+     - ``axi_bresp`` / ``axi_rresp``
+     - effect
+   * - read or write of a register in the map
+     - 2'b00 (OKAY)
+     - as the register's access type says
+   * - read of an offset that names no register
+     - 2'b10 (SLVERR)
+     - ``axi_rdata`` is 0
+   * - write of an offset that names no register
+     - 2'b10 (SLVERR)
+     - none
+   * - write of ``SLOT_STATUS``
+     - 2'b10 (SLVERR)
+     - none
+
+A response comes at the same edge as its ``axi_bvalid`` or ``axi_rvalid``
+and is held with it. While no response is valid, and after either reset,
+both response outputs are 2'b00. Release 1.0 answered OKAY to every access,
+read 0 from an offset that names no register and dropped writes to it and
+to ``SLOT_STATUS``. Release 1.1 changes only the responses.
 
 The status and counters live in the ``clk`` domain. A read returns their
 values from the ``clk`` cycle that ends at its address handshake.

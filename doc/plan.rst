@@ -1173,6 +1173,31 @@ Any later change to the RTL needs a reason from a timing or sign-off
 report, a review finding or a failing test, and the commit that makes it
 states that reason.
 
+ECO slverr (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 answers SLVERR to an access outside the register map and to a
+write of ``SLOT_STATUS`` (the interface, section Register set). It is made as
+an ECO on release 1.0's final database, so the frozen RTL and scripts still
+build release 1.0. The RTL change and its testbench change are patches in
+``eco/slverr/``, which make applies to a copy under ``build/``.
+
+Both response bits are decoded from the held write and read addresses and
+qualified by ``axi_bvalid`` and ``axi_rvalid``. The held address cannot change
+while its response is valid, so no register is added, and the clock trees,
+scan chains and slice sites stay as release 1.0 built them. Bit 0 of each
+response stays on the tie cell.
+
+Release 1.0 has no spare cells, so the ECO cannot be a metal-only change.
+The two cones are copied from a synthesis of the patched RTL into the
+database as new cells (register names match, gate names do not),
+legalized with every release 1.0 cell locked, and only the changed nets and
+those of the new cells' neighbours are routed again, in scratch sessions
+that hold every other wire. The base layers therefore change where the new
+cells stand, and the fill around them is placed again. The sign-off
+configuration ``genzano_lfc_slverr`` holds ports, pins, pin order, outline,
+placement and the clock tree to release 1.0's final database.
+
 
 Performance
 -----------

@@ -7,7 +7,7 @@ if {$corner ni $corners} {
 }
 set handoff_dir $build_dir/handoff
 set model $handoff_dir/${design}_$corner.lib
-set spef $handoff_dir/${design}_$corner.spef
+set spef $handoff_dir/${design}.spef
 
 # Arcs to compare, each from or to clk
 set samples {

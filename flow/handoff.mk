@@ -1,49 +1,67 @@
-# Hand-off views for chip integration, from the final database
+# Hand-off views for chip integration, from a release's final database
+# RELEASE=1.1 (the default) hands off the ECO slverr, RELEASE=1.0 the first
+# release.
 
-HANDOFF := $(BUILD)/handoff
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_BUILD := $(BUILD)
+HANDOFF_VIEWS_TARGET := views
+else ifeq ($(RELEASE),1.1)
+HANDOFF_BUILD := $(SLVERR_BUILD)
+HANDOFF_VIEWS_TARGET := views-slverr
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
+HANDOFF := $(HANDOFF_BUILD)/handoff
 HANDOFF_CORNERS := ss ff tt
-MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/genzano_lfc_$(corner).lib)
+MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/views/genzano_lfc_$(corner).lib)
 PYTHON_EXE ?= python3
 
-HANDOFF_INPUTS := $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v \
-  $(BUILD)/views/genzano_lfc.spef $(BUILD)/views/genzano_lfc.lef $(BUILD)/views/genzano_lfc_logical.v \
-  $(foreach mode,func shift capture,$(BUILD)/views/$(mode).sdc) $(MODELS)
+HANDOFF_INPUTS := $(HANDOFF_BUILD)/final.odb $(HANDOFF_BUILD)/final.gds $(HANDOFF_BUILD)/final.v \
+  $(HANDOFF_BUILD)/views/genzano_lfc.spef $(HANDOFF_BUILD)/views/genzano_lfc.lef \
+  $(HANDOFF_BUILD)/views/genzano_lfc_logical.v \
+  $(foreach mode,func shift capture,$(HANDOFF_BUILD)/views/$(mode).sdc) $(MODELS)
 
+# One SPEF: ASAP7 has one set of extraction rules, and the timing corners
+# differ by library only
 HANDOFF_VIEWS := $(HANDOFF)/genzano_lfc.gds $(HANDOFF)/genzano_lfc.lef \
-  $(HANDOFF)/genzano_lfc.v $(HANDOFF)/genzano_lfc_logical.v \
+  $(HANDOFF)/genzano_lfc.v $(HANDOFF)/genzano_lfc_logical.v $(HANDOFF)/genzano_lfc.spef \
   $(foreach mode,func shift capture,$(HANDOFF)/$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/genzano_lfc_$(corner).lib $(HANDOFF)/genzano_lfc_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/genzano_lfc_$(corner).lib)
 
 .PHONY: handoff
 
-handoff: views $(HANDOFF)/SHA256SUMS
+handoff: $(HANDOFF_VIEWS_TARGET) $(HANDOFF)/SHA256SUMS
 
-$(BUILD)/handoff.stamp: $(BUILD)/final.odb $(MODELS) FORCE
-	$(call stamp,$(HANDOFF_INPUTS) flow/handoff.mk flow/check_abstract.py flow/compare_model.tcl $(SETUP))
+# Run a check with its log in the release's build folder
+define run_handoff
+	@echo "$(2)"
+	@$(1) > $(HANDOFF_BUILD)/$(2).log 2>&1 || { tail -n 40 $(HANDOFF_BUILD)/$(2).log; echo "$(2) failed, log in $(HANDOFF_BUILD)/$(2).log"; exit 1; }
+endef
+
+$(HANDOFF_BUILD)/handoff.stamp: $(HANDOFF_BUILD)/final.odb $(MODELS) FORCE
+	$(call stamp,$(HANDOFF_INPUTS) flow/handoff.mk flow/check_abstract.py flow/compare_model.tcl $(SETUP),release $(RELEASE))
 
 # The folder is made afresh, and its checksums are written last, so a run
 # that stops on the way leaves no finished hand-off behind.
-# ASAP7 has one set of extraction rules for every corner, so each corner's
-# SPEF is a copy of the one extraction, named for its corner.
-$(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.stamp
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_BUILD)/handoff.stamp
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(HANDOFF)/genzano_lfc.gds
-	cp $(BUILD)/final.v $(HANDOFF)/genzano_lfc.v
-	cp $(BUILD)/views/genzano_lfc.lef $(BUILD)/views/genzano_lfc_logical.v $(HANDOFF)/
-	cp $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc $(BUILD)/views/capture.sdc $(HANDOFF)/
+	cp $(HANDOFF_BUILD)/final.gds $(HANDOFF)/genzano_lfc.gds
+	cp $(HANDOFF_BUILD)/final.v $(HANDOFF)/genzano_lfc.v
+	cp $(HANDOFF_BUILD)/views/genzano_lfc.lef $(HANDOFF_BUILD)/views/genzano_lfc_logical.v $(HANDOFF)/
+	cp $(HANDOFF_BUILD)/views/genzano_lfc.spef $(HANDOFF)/
+	cp $(HANDOFF_BUILD)/views/func.sdc $(HANDOFF_BUILD)/views/shift.sdc $(HANDOFF_BUILD)/views/capture.sdc $(HANDOFF)/
 	cp $(MODELS) $(HANDOFF)/
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(BUILD)/views/genzano_lfc.spef $(HANDOFF)/genzano_lfc_$$corner.spef || exit 1; \
-	done
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "hand-off view missing or empty: $$view"; exit 1; }; \
 	done
-	$(call run,$(PYTHON_EXE) flow/check_abstract.py $(HANDOFF)/genzano_lfc.lef $(HANDOFF)/genzano_lfc.gds,check_abstract)
-	@tail -n 4 $(BUILD)/check_abstract.log
-	$(call run,MODEL_CORNER=ss $(OPENROAD) flow/compare_model.tcl,compare_model_ss)
-	$(call run,MODEL_CORNER=ff $(OPENROAD) flow/compare_model.tcl,compare_model_ff)
-	$(call run,MODEL_CORNER=tt $(OPENROAD) flow/compare_model.tcl,compare_model_tt)
-	@grep -h "every sampled arc" $(BUILD)/compare_model_ss.log $(BUILD)/compare_model_ff.log $(BUILD)/compare_model_tt.log
+	$(call run_handoff,$(PYTHON_EXE) flow/check_abstract.py $(HANDOFF)/genzano_lfc.lef $(HANDOFF)/genzano_lfc.gds,check_abstract)
+	@tail -n 4 $(HANDOFF_BUILD)/check_abstract.log
+	$(call run_handoff,BUILD=$(HANDOFF_BUILD) MODEL_CORNER=ss $(OPENROAD) flow/compare_model.tcl,compare_model_ss)
+	$(call run_handoff,BUILD=$(HANDOFF_BUILD) MODEL_CORNER=ff $(OPENROAD) flow/compare_model.tcl,compare_model_ff)
+	$(call run_handoff,BUILD=$(HANDOFF_BUILD) MODEL_CORNER=tt $(OPENROAD) flow/compare_model.tcl,compare_model_tt)
+	@grep -h "every sampled arc" $(HANDOFF_BUILD)/compare_model_ss.log $(HANDOFF_BUILD)/compare_model_ff.log $(HANDOFF_BUILD)/compare_model_tt.log
 	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
-	@echo "hand-off views in $(HANDOFF)"
+	@echo "release $(RELEASE) hand-off views in $(HANDOFF)"

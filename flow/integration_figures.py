@@ -641,13 +641,15 @@ def main():
     parser.add_argument("build", help="build folder, holding final.def, views/ and signoff/")
     parser.add_argument("run", help="name of the run, as the run table gives it")
     parser.add_argument("-o", "--output", help="file to write, only once every table is made")
+    parser.add_argument("--configuration", default=DESIGN,
+                        help="sign-off configuration whose run is read, under signoff/ of the build folder")
     arguments = parser.parse_args()
 
     build = arguments.build
     run = arguments.run
     def_path = os.path.join(build, "final.def")
     lef_path = os.path.join(build, "views", f"{DESIGN}.lef")
-    signoff_dir = os.path.join(build, "signoff", DESIGN)
+    signoff_dir = os.path.join(build, "signoff", arguments.configuration)
     report_path = os.path.join(signoff_dir, "report.json")
     try:
         try:

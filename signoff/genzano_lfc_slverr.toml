@@ -67,8 +67,9 @@ reason = "registers are 32-bit words, so the byte offset is unused, and protecti
 [frozen]
 start = "build/genzano_lfc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
 reason = "release 1.1 changes only the two response bits, as an ECO on release 1.0's layout"
+# Nothing is excepted: the patch removes, moves and resizes no cell, and the
+# cells that it adds (named eco_slverr*) change none of the kept items.
 
 # The ECO's own targets, set from its estimate before it ran: 42 cells in the
 # two cones of the new netlist, nothing removed or moved, and the nets of the

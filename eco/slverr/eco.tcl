@@ -81,6 +81,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco repair: [llength $changed] cells added or resized"
+
+# Cells that the repair added take the ECO's prefix too
+set number 0
+foreach inst $changed {
+  if {![dict exists $repair_cells [$inst getName]]} {
+    incr number
+    puts "eco repair: [$inst getName] ([[$inst getMaster] getName]) is ${prefix}_repair_$number"
+    $inst rename ${prefix}_repair_$number
+  }
+}
 if {[llength $changed]} {
   place_new_cells $block $changed
   set again [stale_nets $block $repair_nets $repair_cells]

@@ -210,7 +210,7 @@ ci:
 
 clean:
 	@test -n "$(strip $(BUILD))" || { echo "BUILD is empty"; exit 1; }
-	rm -rf $(BUILD)/*
+	rm -rf $(BUILD)/* $(SLVERR_BUILD)
 
 FORCE:
 

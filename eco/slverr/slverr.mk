@@ -8,7 +8,7 @@ SLVERR_COPIED := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*) flow/c
 SLVERR_CONFIG := signoff/genzano_lfc_slverr.toml
 SLVERR_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(SLVERR_BUILD)/design.json"))["files"]))')
 
-.PHONY: eco-slverr eco-slverr-source views-slverr signoff-slverr ci-slverr
+.PHONY: eco-slverr eco-slverr-source views-slverr signoff-slverr ci-slverr picture-slverr
 
 eco-slverr: $(SLVERR_BUILD)/final.odb
 eco-slverr-source: $(SLVERR_BUILD)/design.json
@@ -95,3 +95,7 @@ signoff-slverr: $(SLVERR_BUILD)/final.odb $(SLVERR_BUILD)/design.json
 # Every landing: the function groups of the ECO's sign-off on the patched copy
 ci-slverr: $(SLVERR_BUILD)/design.json
 	signoff run $(SLVERR_CONFIG) --only lock,design,bench,coverage,mutants --out $(SLVERR_BUILD)/signoff-ci
+
+# The README's picture, of release 1.1's final database
+picture-slverr: $(SLVERR_BUILD)/final.odb
+	$(OPENROAD_PYTHON) flow/layout_picture.py $(SLVERR_BUILD)/final.odb doc/images/final.png

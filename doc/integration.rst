@@ -130,7 +130,10 @@ directions, and counts from the mean clock arrival at our port registers,
 not from the clock pin. Outputs are driven straight from flip-flops, and
 inputs go straight to flip-flops through at most their load enable, so the
 inside keeps only the wire and the register's timing (Genzano-LFC
-plan, section Port budgets).
+plan, section Port budgets). The exception is bit 1 of ``axi_bresp`` and of
+``axi_rresp``, which release 1.0 tied to 0 and release 1.1 drives through a
+short decode of a held address and its valid flop (the interface, section
+Register set). Bit 0 of both stays tied to 0.
 
 .. list-table:: Input and output delays
    :header-rows: 1
@@ -324,10 +327,11 @@ is placed or routed there. Our power grid stops at the notch.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views into ``build/genzano_lfc/handoff/``. It
-checks the abstract against the GDS and the timing models against the
-block, and it writes ``SHA256SUMS`` last, so a folder without that file is
-not finished.
+``make handoff`` gathers release 1.1's views into
+``build/genzano_lfc_slverr/handoff/`` (``make handoff RELEASE=1.0`` gathers
+release 1.0's into ``build/genzano_lfc/handoff/``). It checks the abstract
+against the GDS and the timing models against the block, and it writes
+``SHA256SUMS`` last, so a folder without that file is not finished.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -343,9 +347,9 @@ not finished.
      - final netlist, as signed off, with taps and fill
    * - ``genzano_lfc_logical.v``
      - final netlist without the cells that have no signal pin
-   * - ``genzano_lfc_ss.spef``, ``_tt``, ``_ff``
-     - parasitics, one extraction named for each corner, since ASAP7 has
-       one set of extraction rules
+   * - ``genzano_lfc.spef``
+     - parasitics of the one extraction, for every corner: ASAP7 has one
+       set of extraction rules, so the corners differ by library only
    * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
      - constraints of each mode, as signed off
    * - ``genzano_lfc_ss.lib``, ``_tt``, ``_ff``

@@ -902,7 +902,10 @@ register was then 28.6 ps ahead of the mean (placement estimates, SS, with
 the 5% late derate). Every
 output is driven straight from a flip-flop, and every input of a receiving
 port goes straight to one, so the inside budget only covers the wire between
-pin and register.
+pin and register. From release 1.1 the two SLVERR bits (``axi_bresp[1]`` and
+``axi_rresp[1]``) are the exception. Each decodes a held address and its
+valid flop in a few gates, which the half-period AXI4-Lite budget of 889 ps
+leaves ample room for.
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1

@@ -247,3 +247,12 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 0
      - 0 router markers after routing (13,692 after the first pass, 3 h 1 min); 18 after the ECO's scratch routes, 0 after its second round; 0 at sign-off, 0 deck markers
      - 7,218 (sign-off cell area, macros excluded)
+   * - slverr-trial
+     - ECO slverr (eco_slverr), trial on rel5's final database (release 1.0), 4 threads
+     - ECO to sign-off; SIGNOFF FAIL only on the missing record row (29 passed); frozen passed: 44 cells added, 0 removed or moved, 517 nets rerouted
+     - +11.8 (extracted)
+     - 0
+     - +2.7 (FF), after 2 hold buffers (-4.9 on the new outputs before)
+     - 0
+     - 8 router markers after the scratch routes, 0 after the second round; 0 at sign-off, 0 deck markers
+     - 7,222 (sign-off cell area, macros excluded)

@@ -126,3 +126,119 @@ of ``axi_bresp[1]`` and ``axi_rresp[1]`` and the two hold buffers. Our own
 checks on the trial's database passed: the shift through all 16 chains
 (``check_scan: PASS``), slice registers at 0.000 um, and the floorplan check
 with ``--routed`` (utilization 51.6%, SLVT 250 of 56,373 cells).
+
+Release build rel7
+------------------
+
+In rel7 (run record "Release build rel7") ``make signoff`` ran the ECO on
+rel7's own release 1.0 database, at efdaee8 on 8 threads. The patched
+copy's synthesis gave the same cones (42 cells, 22 leaves), and every
+line of the ECO's log equals the trial's: 656 nets routed again, 8 router
+markers then 0, hold at FF -4.9 ps on the new outputs before repair, the
+same two hold buffers (now ``eco_slverr_repair_1`` and ``_2``), 162 nets
+routed again after the repair, 4 markers then 0. The ECO took 26 minutes
+and the final stage 2 more.
+
+.. list-table:: Timing of the ECO's own analysis, extracted, ``func``
+   :header-rows: 1
+
+   * - corner
+     - release 1.0 (rel7)
+     - after the new routes
+     - after repair
+   * - SS setup
+     - +12.1 ps
+     - +11.8 ps
+     - +11.8 ps
+   * - FF hold
+     - +2.7 ps
+     - -4.9 ps (``axi_rresp[1]``)
+     - +2.7 ps
+   * - TT hold
+     - +11.3 ps
+     - +11.3 ps
+     - +11.3 ps
+
+The outputs' own setup slack at SS is +514.9 ps on ``axi_bresp[1]`` and
++443.4 ps on ``axi_rresp[1]``, against the half-period budget of 889 ps.
+
+The ECO rerouted the clock leaf nets of cells within a micron of a new
+cell, as it does every neighbour's nets. The tree's cells, places and sinks
+are unchanged (``frozen``), but the mean arrival at the port registers
+moved from 348.8 to 350.0 ps at SS and the port skew from 38.15 to 38.16
+ps.
+
+Sign-off in rel7::
+
+    SIGNOFF PASS genzano_lfc_slverr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: cells_added=44 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=517
+
+.. list-table:: The ECO's goals and figures, rel7
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - rel7
+   * - cells added
+     - at most 60
+     - 44 (42 from the cones, 2 hold buffers)
+   * - cells removed
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - at most 800
+     - 517
+
+.. list-table:: Release 1.0 against release 1.1, rel7 sign-off
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup, func, SS
+     - +11.6 ps
+     - +11.8 ps
+   * - hold, func, FF
+     - +2.7 ps
+     - +2.7 ps
+   * - clock pin slew, TT
+     - 42.87 ps
+     - 42.87 ps
+   * - port skew, clk, SS
+     - 38.15 ps
+     - 38.16 ps
+   * - IR drop VDD, VSS
+     - 1.31%, 1.53%
+     - 1.31%, 1.53%
+   * - power (test=workload, TT)
+     - 77.80 mW
+     - 77.80 mW
+   * - cell area (sign-off)
+     - 7,218 um2
+     - 7,222 um2
+   * - router and deck markers
+     - 0 and 0
+     - 0 and 0
+   * - coverage, lines and branches
+     - 100%, 99.5%
+     - 100%, 99.6%
+   * - mutants caught
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - gate-level runs
+     - 22 of 22
+     - 24 of 24
+
+The lock check ran in this sign-off (the locked limits were beside the
+clone by then). Our own checks on the ECO database passed: ``check_scan:
+PASS`` through all 16 chains, ``FOURSTATE PASS`` on the patched copy
+(152 ``clk`` and 76 ``axi_clk`` edges, both resets alone included), the
+floorplan check with ``--routed`` (utilization 51.6%, SLVT 250 of 56,373)
+and slice registers at 0.000 um. The run's ``--record`` added the 14
+figures of ``genzano_lfc_slverr`` to ``runs/signoff.csv``.
+
+Not run: ``signoff run --release`` on release 1.1, and a top-level router
+against the pin pockets.

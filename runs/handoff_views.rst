@@ -381,3 +381,44 @@ have the same ranges as rel4b's to 0.1 ps; the absolute values moved by
 
 The margins that the integration notes ask of the top (59, 38 and 28 ps of
 hold at SS, TT and FF) therefore stand for release 1.0.
+
+rel7 (release 1.1)
+------------------
+
+``make handoff`` on rel7's release 1.1 database (efdaee8) built the views
+in 2 minutes 26 seconds and passed its checks::
+
+    pins: 1032 in the LEF, 1032 in the GDS, 1064 LEF shapes
+    sides: notch horizontal 281, notch vertical 264, south 219, supply 2, west 266
+    check_abstract: LEF and GDS agree
+
+The hand-off now holds one SPEF, ``genzano_lfc.spef``, equal to the
+extraction in ``views/`` (one SHA-256). The three files of earlier
+hand-offs were the same file under three corner names. ``make handoff
+RELEASE=1.0`` then built release 1.0's views from rel7's release 1.0
+database, and its checks passed too.
+
+.. list-table:: Sampled arcs, release 1.1 (ps, block less model)
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup, ``l1_data[0]``, ``l1_data[255]``, ``l1_valid``
+     - -13.4 to -3.7
+     - -5.3 to +1.6
+     - -1.7 to +3.5
+   * - clock to output, ``wr_data[0]``, ``wr_data[511]``, ``wr_valid``
+     - +39.1 to +43.2
+     - +24.7 to +27.4
+     - +17.6 to +18.8
+   * - hold, ``scan_in[0]``, ``scan_in[15]``
+     - +52.3 to +58.9
+     - +34.0 to +38.2
+     - +24.8 to +27.8
+
+The ECO rerouted clock leaf nets next to its new cells, which moved the
+mean clock arrival at the port registers by about 1 ps and the arcs by
+up to 0.7 ps. The hold margin at TT therefore rises from 38 to 39 ps for
+release 1.1, and 59 ps at SS and 28 ps at FF stand.

@@ -13,3 +13,17 @@ genzano_lfc,setup_slack_ns,0.011566
 genzano_lfc,synth_cells,46840
 genzano_lfc,timed_endpoints,50070
 genzano_lfc,wire_length_um,440996
+genzano_lfc_slverr,bench_rgba8_cycles_per_warp,8
+genzano_lfc_slverr,cell_area_um2,7221.77
+genzano_lfc_slverr,core_area_um2,22847.4
+genzano_lfc_slverr,die_area_um2,24191.1
+genzano_lfc_slverr,excepted_endpoints,12
+genzano_lfc_slverr,exceptions,9
+genzano_lfc_slverr,hold_slack_ns,0.002724
+genzano_lfc_slverr,max_delays_ns,0.889
+genzano_lfc_slverr,period_ns,0.889
+genzano_lfc_slverr,power_mw,77.8023
+genzano_lfc_slverr,setup_slack_ns,0.011804
+genzano_lfc_slverr,synth_cells,46740
+genzano_lfc_slverr,timed_endpoints,50076
+genzano_lfc_slverr,wire_length_um,441195

@@ -256,3 +256,12 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 0
      - 8 router markers after the scratch routes, 0 after the second round; 0 at sign-off, 0 deck markers
      - 7,222 (sign-off cell area, macros excluded)
+   * - rel7
+     - Release build rel7 (release_seventh), fresh clone of c00dfd1 to release 1.0's final database, then sign-off of both releases, the ECO slverr and hand-off at efdaee8 (release 1.1), 8 threads
+     - full sign-off of both levels: SIGNOFF PASS for genzano_lfc (27 passed, lock not applicable, passed alone) and for genzano_lfc_slverr (29 passed), own checks passed on both; release 1.1 hand-off built and checked
+     - +11.8 (1.1), +11.6 (1.0), extracted
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 13,692 markers after the first pass, 0 after routing (2 h 16 min); ECO slverr 8 markers, then 0; 0 at sign-off, 0 deck markers
+     - 7,222 (1.1), 7,218 (1.0), sign-off cell area, macros excluded

@@ -179,8 +179,9 @@ proc block_value {port type edge} {
 
 # Model against block
 # The differences are printed and not held to a bound. The model leaves out
-# the OCV derates and the clock port's driving cell of func.sdc by design, so
-# the block as signed off is some tens of ps apart from it at SS.
+# the OCV derates and the driving cells of func.sdc by design, so the block
+# as signed off is some tens of ps apart from it at SS. The block's data
+# delay counts from its port, after the driving cell of func.sdc.
 puts [format "%-14s %-14s %-5s %9s %9s %11s" port arc edge model block difference]
 foreach sample $samples {
   lassign $sample port type

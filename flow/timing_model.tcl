@@ -16,17 +16,22 @@ load_design $build_dir/final.odb [list $corner]
 read_spef $views_dir/$design.spef
 
 # Functional constraints
-# write_timing_model keeps a port's driving cell, and the BUFx4 of func.sdc on
-# a clock port adds about 25 ps to every arc of that clock. The session reads
-# a copy of func.sdc in the build folder whose set_driving_cell leaves the
-# clock ports out.
+# write_timing_model counts a port's driving cell into its arcs: the BUFx4 of
+# func.sdc adds about 25 ps to every arc of a clock port, and its delay into
+# the data arrival of every setup and hold value on an input, which the top
+# then counts again with its own driver. The session reads a copy of
+# func.sdc in the build folder without set_driving_cell, so that every input
+# of the model starts at the top's own transition.
 set sdc_file [open $func_sdc]
 set sdc_text [read $sdc_file]
 close $sdc_file
-set drives [regsub -all -line {^(\s*set_driving_cell\s.*)\[all_inputs\]} $sdc_text \
-  {\1[all_inputs -no_clocks]} sdc_text]
+set drives [regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text \
+  {# set_driving_cell left out of the timing model's constraints} sdc_text]
 if {$drives == 0} {
-  error "func.sdc has no set_driving_cell on all_inputs to take the clock ports out of"
+  error "func.sdc has no set_driving_cell to leave out"
+}
+if {[regexp -line {^[^#]*\m(set_driving_cell|set_drive|set_input_transition)\M} $sdc_text line]} {
+  error "the model's constraints still drive an input: '$line'"
 }
 set model_sdc $build_dir/model_func_$corner.sdc
 set sdc_file [open $model_sdc w]
@@ -42,11 +47,16 @@ foreach clock [all_clocks] {
 if {![llength $clock_ports]} {
   error "func.sdc defines no clock on a port"
 }
-foreach port $clock_ports {
+set driven 0
+foreach port [all_inputs] {
   set slew [get_property $port slew_max]
   if {$slew != 0} {
-    error "clock port [get_full_name $port] is still driven (slew $slew ps)"
+    puts "input [get_full_name $port] is still driven (slew $slew ps)"
+    incr driven
   }
+}
+if {$driven} {
+  error "$driven inputs of the model are still driven"
 }
 
 # The top brings axi_clk to our pin through its own divider, so the

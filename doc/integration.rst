@@ -9,14 +9,14 @@ faces the bank on the notch's two inner edges, and the descriptor,
 AXI4-Lite, clock, reset and scan pins are on the south edge. The block
 relies on the core around it for a few things, which are collected here.
 
-The figures in these notes come from rel7's build of release 1.1 (commit
-efdaee8, run records "Release build rel7" and "ECO slverr"), which ended
+The figures in these notes come from rel8's build of release 1.1 (commit
+0746f48, run records "Release build rel8" and "ECO slverr"), which ended
 SIGNOFF PASS with an empty pending list. Release 1.1 is release 1.0 with
 the ECO ``slverr``, which makes bit 1 of ``axi_bresp`` and ``axi_rresp``
 answer SLVERR to an access outside the register map. Release 1.0 tied both
 to 0. Its pins, outline, placement and clock tree are release 1.0's, so
 what these notes say of the outline, pins, scan and power holds for both
-releases. The tables are generated from rel7's release 1.1 build folder by
+releases. The tables are generated from rel8's release 1.1 build folder by
 ``flow/integration_figures.py`` and are collected in the last section,
 Generated figures.
 
@@ -203,7 +203,7 @@ that the functional SDC counts on for hold from ``axi_clk`` to ``clk``. The
 ``capture`` mode times that case at all three corners, with both clocks
 rising together and no source latency on ``axi_clk``.
 
-rel7 passed hold in the ``capture`` mode at every corner, in both releases: +2.7 ps at FF,
+rel8 passed hold in the ``capture`` mode at every corner, in both releases: +2.7 ps at FF,
 +11.3 ps at TT and +19.5 ps at SS, with setup at +815 ps or more (table
 "Worst slack by mode and corner"). The ECO stage repairs capture-mode hold
 on the routed block, which the earlier builds lacked (quick-route1 missed
@@ -222,11 +222,11 @@ which are its only supply pins and cover the whole L. The stripes east of
 the notch's inner corner stop just below the notch. The chip's grid must
 land on all stripes of both nets, because the sign-off feeds the block at
 all of them. The table "Supply pins" gives their count, width, pitch and
-positions in rel7: 17 stripes of each net, 1.6 um wide, at a pitch of
+positions in rel8: 17 stripes of each net, 1.6 um wide, at a pitch of
 10.8 um.
 
 The table "Power at the RGBA8 workload" gives the power of the bench's
-sustained RGBA8 run at TT. rel7's sign-off of release 1.1 reported 77.8 mW, of which
+sustained RGBA8 run at TT. rel8's sign-off of release 1.1 reported 77.8 mW, of which
 the eight macros take 49.6 mW at the 6.2 mW each that their Liberty gives
 and the cells 28.2 mW. That is about 111 mA per rail at 0.7 V, and about
 10 W for the 128 copies. The macro has only a typical view, so the power and the IR drop
@@ -236,7 +236,7 @@ Static IR drop is judged at TT, where the 3% limit is 21 mV on each rail.
 The drop inside the block, from its M9 pins down to the cell rails, and
 the drop of the chip's grid above those pins add up, so the limit is shared
 between the two levels. The block takes 14 mV of each rail and the chip's
-grid 7 mV (Genzano-LFC plan, section IR drop). rel7's sign-off of release 1.1, fed at
+grid 7 mV (Genzano-LFC plan, section IR drop). rel8's sign-off of release 1.1, fed at
 all 17 M9 stripes of each net, read 9.1 mV (1.31%) on VDD and 10.7 mV
 (1.53%) on VSS at 77.8 mW (table "Static IR drop per rail"). The chip's
 share stays 7 mV per rail, measured at our M9 pins, whatever margin the
@@ -361,24 +361,30 @@ against the GDS and the timing models against the block, and it writes
      - timing models at SS, TT and FF
 
 The timing models leave out two things that the SDC puts around the block.
-They have no OCV derates, and they have no driving cell on the clock pins.
-At the top the chip's derates apply to the models' clock-to-output
-arcs, which are cell delays, but not to their setup and hold values, which
-are checks. Against rel7's own timing of release 1.1, the models' hold
-values on ``scan_in`` are 52 to 59 ps optimistic at SS, 34 to 39 ps at TT
-and 25 to 28 ps at FF (run record "Hand-off views and their checks",
-section rel7). When the top is timed with the models, it must add a hold
-margin on all paths into our inputs of 59 ps at SS, 39 ps at TT and 28 ps
-at FF, the largest differences on the sampled arcs rounded up. The TT
-margin is 1 ps more than release 1.0's (38 ps in rel5), because the
-largest difference there grew from 37.9 to 38.2 ps. The models'
-clock-to-output is also 39 to 43 ps short at SS (18 to 19 ps at FF, 25 to
-27 ps at TT), so paths from our outputs need that much setup margin, less
-what the top's late derate adds to those arcs. The models' setup values on
-the L1 inputs are within 14 ps of the block's, on the pessimistic side at
-SS.
+They have no OCV derates, and they have no driving cell on any input, so
+that the top's own drivers are counted once. At the top the chip's derates
+apply to the models' clock-to-output arcs, which are cell delays, but not
+to their setup and hold values, which are checks. Against rel8's own
+timing of release 1.1, the models' hold values on ``scan_in`` are 47 to
+54 ps optimistic at SS, 31 to 35 ps at TT and 23 to 26 ps at FF (run
+record "Hand-off views and their checks", section rel8). When the top is
+timed with the models, it must add a hold margin on all paths into our
+inputs of 54 ps at SS, 35 ps at TT and 26 ps at FF, the largest
+differences on the sampled arcs rounded up. These are 2 to 5 ps less than
+the margins given with the models of rel7, which counted a BUFx4 driver
+into every input's values. The models' clock-to-output is 39 to 43 ps
+short at SS (18 to 19 ps at FF, 25 to 27 ps at TT), so paths from our
+outputs need that much setup margin, less what the top's late derate adds
+to those arcs. The models' setup values on the L1 inputs are within 9 ps
+of the block's; on ``l1_data`` they are up to 2.5 ps optimistic at SS, so
+paths into it need 3 ps of setup margin at the top.
 
-The hand-off was run on rel7's release 1.1 database. A router at the top
+The block's own worst hold slack is +2.7 ps at FF, after the 8 ps of hold
+uncertainty in ``func.sdc``. A flat timing of the top with our netlist and
+SPEF has not been run here, and may read hold inside the block a few ps
+worse than the block alone.
+
+The hand-off was run on rel8's release 1.1 database. A router at the top
 has not been run against the pin pockets, since nothing here instantiates
 the block.
 
@@ -392,7 +398,7 @@ hand. To make them again for another build::
 
     python3 flow/integration_figures.py BUILD RUN -o doc/integration_figures.rst
 
-For release 1.1 these were made with ``build/genzano_lfc_slverr rel7
+For release 1.1 these were made with ``build/genzano_lfc_slverr rel8
 --configuration genzano_lfc_slverr``, which reads the ECO's sign-off run.
 
 The script stops with a message naming the missing file, section or figure,

@@ -242,3 +242,22 @@ figures of ``genzano_lfc_slverr`` to ``runs/signoff.csv``.
 
 Not run: ``signoff run --release`` on release 1.1, and a top-level router
 against the pin pockets.
+
+Release build rel8
+------------------
+
+In rel8 (run record "Release build rel8") ``make signoff`` ran the ECO at
+0746f48, whose ECO inputs equal efdaee8's, on rel8's own release 1.0
+database, alone on the machine at 8 threads. The log gave rel7's lines
+again: 42 cells from the two cones, 656 nets routed again, 8 router
+markers then 0, hold at FF -4.9 ps before repair, the same two hold
+buffers, 4 markers then 0 after the repair's routes, and at the end SS
+setup +11.8 ps, FF hold +2.7 ps and TT hold +11.3 ps. The ECO and its final
+stage took 11 minutes. Sign-off::
+
+    SIGNOFF PASS genzano_lfc_slverr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the ``frozen`` figures of rel7 (44 cells added, 0 removed, 0 resized,
+0 moved, 517 nets rerouted) and every goal met. ``signoff run
+signoff/genzano_lfc_slverr.toml --release`` on the same database passed
+too (30 passed, the record check on 16 figures among them).

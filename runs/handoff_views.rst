@@ -422,3 +422,75 @@ The ECO rerouted clock leaf nets next to its new cells, which moved the
 mean clock arrival at the port registers by about 1 ps and the arcs by
 up to 0.7 ps. The hold margin at TT therefore rises from 38 to 39 ps for
 release 1.1, and 59 ps at SS and 28 ps at FF stand.
+
+rel8 (models without driving cells)
+-----------------------------------
+
+``write_timing_model`` counts a port's driving cell into the port's arcs.
+Up to rel7, ``flow/timing_model.tcl`` took the BUFx4 of ``func.sdc`` off
+the clock ports only, so each setup and hold value on a data input held
+the BUFx4's delay in its data arrival, and a top that times the model with
+its own driver counts a driver twice: the hold values were optimistic by
+the BUFx4's delay and the setup values pessimistic by it. From 0746f48 the
+model's copy of ``func.sdc`` has no ``set_driving_cell`` at all, and the
+session fails if any input of the block still has a transition.
+``flow/compare_model.tcl`` still times the block with ``func.sdc`` as
+signed off, and takes the block's data delay from the port, after the
+driving cell.
+
+rel8 (run record "Release build rel8") built both hand-offs at 0746f48:
+``make handoff`` in 1 minute 19 seconds and ``make handoff RELEASE=1.0``
+in 1 minute 20 seconds, each with the abstract check passing (1032 pins)
+and the three comparisons written.
+
+.. list-table:: Sampled arcs, release 1.1, rel8 (ps, block less model)
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup, ``l1_data[0]``, ``l1_data[255]``, ``l1_valid``
+     - -8.7 to +2.5
+     - -2.3 to +5.6
+     - +0.3 to +6.5
+   * - clock to output, ``wr_data[0]``, ``wr_data[511]``, ``wr_valid``
+     - +39.1 to +43.2
+     - +24.7 to +27.4
+     - +17.6 to +18.8
+   * - hold, ``scan_in[0]``, ``scan_in[15]``
+     - +47.4 to +53.7
+     - +30.8 to +34.8
+     - +22.6 to +25.2
+
+Release 1.0's models in rel8 read -8.2 to +3.0, -2.0 to +5.8 and +0.5 to
++6.6 on setup, +38.4 to +42.5, +24.4 to +27.1 and +17.4 to +18.6 on clock
+to output, and +46.7 to +53.1, +30.5 to +34.5 and +22.4 to +25.0 on hold
+(SS, TT, FF).
+
+Against rel7, the clock-to-output arcs are unchanged, since no output had a
+driving cell. The hold differences fell by 2 to 5 ps and the setup
+differences rose by 2 to 6 ps, the direction that the BUFx4's delay,
+which the model no longer counts, gives (its delay alone was not
+measured). The hold margin that the top adds on paths into our
+inputs becomes 54 ps at SS, 35 ps at TT and 26 ps at FF for release 1.1
+(the largest differences rounded up). On setup the model of the L1 inputs
+is now up to 2.5 ps optimistic at SS (5.6 ps at TT and 6.5 ps at FF), so
+paths into ``l1_data`` need 3 ps of setup margin at SS at the top.
+
+Bad inputs of the new check, each in a scratch copy of ``flow/`` and
+``constraints/`` with a scratch build folder linking rel8's release 1.0
+database and SPEF, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bad input
+     - what it printed
+   * - ``func.sdc`` without its ``set_driving_cell`` line
+     - ``func.sdc has no set_driving_cell to leave out``, exit 1
+   * - ``set_input_transition 20 [get_ports l1_valid]`` added to ``func.sdc``
+     - ``the model's constraints still drive an input: 'set_input_transition'``, exit 1
+   * - the same command built from a variable (``${drive_command}transition``), which the text check cannot see
+     - ``input l1_valid is still driven (slew 20.000000 ps)``, then ``1 inputs of the model are still driven``, exit 1

@@ -265,3 +265,12 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 0
      - 13,692 markers after the first pass, 0 after routing (2 h 16 min); ECO slverr 8 markers, then 0; 0 at sign-off, 0 deck markers
      - 7,222 (1.1), 7,218 (1.0), sign-off cell area, macros excluded
+   * - rel8
+     - Release build rel8 (release_eighth), one make signoff of both releases from a fresh clone, moved from e6f0f53 to 0746f48 during synthesis, then the hand-off of both releases, 8 threads, alone
+     - full sign-off of both levels: SIGNOFF PASS for genzano_lfc (28 passed) and for genzano_lfc_slverr (29 passed; 30 with --release), own checks passed on both; both hand-offs built and checked, models without driving cells
+     - +11.8 (1.1), +11.6 (1.0), extracted
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 13,692 markers after the first pass, 0 after routing (50 min); ECO slverr 8 markers, then 0; 0 at sign-off, 0 deck markers
+     - 7,222 (1.1), 7,218 (1.0), sign-off cell area, macros excluded

@@ -14,8 +14,9 @@ notch holds the neighbouring register-file bank.
 
 ![Final layout](doc/images/final.png)
 
-The picture is release 1.1's final database from rel7 (made by
-`flow/layout_picture.py`, as `make picture-slverr` does): macros dark grey
+The picture is release 1.1's final database from rel8 (made by
+`flow/layout_picture.py`, as `make picture-slverr` does; equal byte for
+byte to rel7's): macros dark grey
 with their pin edge in yellow, registers coloured by unit (sector input
 cyan, shuffle blue, conversion lanes orange, merge green, slot table
 purple, drain red, register set brown), other cells grey, pins black, the
@@ -28,31 +29,32 @@ come through a landing.
 
 | release | commit | what it is | sign-off configuration | verdict |
 |---|---|---|---|---|
-| 1.0 | 3f68c13 | the frozen design | `signoff/genzano_lfc.toml` | SIGNOFF PASS in rel5 at 3f68c13, and again in rel7 at efdaee8 |
-| 1.1 | efdaee8 | release 1.0 with the ECO `slverr` (SLVERR responses) | `signoff/genzano_lfc_slverr.toml` | SIGNOFF PASS in rel7 at efdaee8 |
+| 1.0 | 3f68c13 | the frozen design | `signoff/genzano_lfc.toml` | SIGNOFF PASS in rel5 at 3f68c13, and again in rel7 at efdaee8 and in rel8 at 0746f48 |
+| 1.1 | 0746f48 | release 1.0 with the ECO `slverr` (SLVERR responses) | `signoff/genzano_lfc_slverr.toml` | SIGNOFF PASS in rel8 at 0746f48 (and in rel7 at efdaee8, with the earlier timing models) |
 
-**Both releases are signed off.** rel7 (run record "Release build rel7") is
-a fresh clone of c00dfd1 built with `make final` on 8 threads, which then
-moved to efdaee8, the release 1.1 commit, for `make signoff
-SIGNOFF_FLAGS=--record` and `make handoff`. Every stage up to release 1.0's
-final database has the same inputs at both commits, so make ran only what
-follows it: release 1.0's sign-off, then the ECO and its sign-off. The
-verdicts were SIGNOFF PASS for `genzano_lfc` (27 checks passed, the lock
-check passing in a run of its own) and for `genzano_lfc_slverr` (29
-checks passed), with our own checks passing on both
-databases, and the 1.1 hand-off views built and passed their checks.
-Nothing is open in `signoff/pending`.
+**Both releases are signed off.** rel8 (run record "Release build rel8")
+is one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone, alone on
+the machine at 8 threads, followed by `make handoff` and `make handoff
+RELEASE=1.0`. The clone was made at e6f0f53 and moved to 0746f48, the
+release 1.1 commit, 43 seconds into synthesis; the two commits differ only
+in the timing model script and a comment of the model comparison, which
+the run read an hour and 21 minutes later, so every file it built comes
+from 0746f48's inputs. The verdicts were SIGNOFF PASS for `genzano_lfc`
+(28 checks passed) and for `genzano_lfc_slverr` (29 checks passed), with
+our own checks passing on both databases, and both hand-offs built and
+passed their checks. Nothing is open in `signoff/pending`.
 
-The frozen RTL and scripts still build release 1.0 exactly: rel7's
-release 1.0 figures equal rel5's (the same router markers after every
-pass, and `runs/signoff.csv` written again equal byte for byte). Release 1.1 keeps release 1.0's
+The frozen RTL and scripts still build release 1.0 exactly: rel7's and
+rel8's release 1.0 figures equal rel5's (the same router markers after
+every pass, and `runs/signoff.csv` written again equal byte for byte). Release 1.1 keeps release 1.0's
 ports, pins, pin order, outline, placement and clock tree (the sign-off's
 `frozen` check) and adds 44 cells, with 517 nets rerouted.
 
 ## Targets and results
 
-Every figure comes from rel7, release 1.1 at efdaee8. Where release 1.0 reads
-differently, its figure (rel7, at the same commit) follows in brackets.
+Every figure comes from rel8, release 1.1 at 0746f48; rel7 gave the same
+figures. Where release 1.0 reads differently, its figure (rel8, at the
+same commit) follows in brackets.
 
 | target | limit | result |
 |---|---|---|
@@ -73,43 +75,51 @@ differently, its figure (rel7, at the same commit) follows in brackets.
 | static IR drop | 3% per rail | 1.31% on VDD (9.1 mV), 1.53% on VSS (10.7 mV) at 77.8 mW |
 | DRC, LVS, router markers | none | none: LVS passed, 0 router markers and 0 deck markers |
 | ECO: cells added, removed, moved, nets rerouted | at most 60, 0, 0, 800 (the ECO's goals) | 44, 0, 0, 517 |
-| detailed routing time | under an hour on 8 threads | not met: 2 h 16 min (16 h 17 min of processor time) beside other runs; 13,692 markers after the first pass |
+| detailed routing time | under an hour on 8 threads | 50 min alone on the machine in rel8 (6 h 7 min of processor time); 2 h 16 min in rel7 beside other runs; 13,692 markers after the first pass in both |
 
 ## Release 1.0
 
 - Commit 3f68c13. Signed off in rel5 (run record "Release build rel5") and
-  again in rel7 at efdaee8, whose release 1.0 stages have the same inputs.
+  again in rel7 at efdaee8 and in rel8 at 0746f48, whose release 1.0
+  stages have the same inputs (in rel8 with 28 checks passed, lock
+  among them).
 - Verdict: SIGNOFF PASS, 28 checks passed, not applicable: frozen, antenna
   (the kit has no antenna rules), rebuilt, levels and faults. Our own
   checks passed. `signoff run --release` on rel5's database: SIGNOFF PASS,
   29 passed.
-- Miss that is not a sign-off check: detailed routing takes longer than the
-  aim of one hour (see Run times).
+- Detailed routing met the aim of one hour only when alone on the machine
+  (50 minutes in rel8); beside other runs it took over two hours (see Run
+  times).
 - Hand-off: `make handoff RELEASE=1.0` builds release 1.0's views into
-  `build/genzano_lfc/handoff/`.
+  `build/genzano_lfc/handoff/` (in rel8, with the timing models of
+  0746f48).
 
 ## Release 1.1
 
-- Commit efdaee8. The ECO `slverr` (run record "ECO slverr"): the RTL and
+- Commit 0746f48. The ECO `slverr` (run record "ECO slverr"): the RTL and
   testbench changes are patches in `eco/slverr/`, applied to a copy under
   `build/genzano_lfc_slverr/source`, and `eco/slverr/eco.tcl` copies the
   two changed cones from a synthesis of the copy into release 1.0's final
   database, legalizes them with every other cell locked, routes only the
   changed nets, repairs the new cells on extracted parasitics and hands the
   result to release 1.0's final stage.
-- Verdict in rel7: SIGNOFF PASS, 29 checks passed (frozen and goals
+- Verdict in rel8: SIGNOFF PASS, 29 checks passed (frozen and goals
   among them), not applicable: antenna, rebuilt, levels, faults and
   record (the run wrote the record). Our own checks passed on the ECO
-  database. `signoff run --release` has not been run on release 1.1.
+  database. `signoff run signoff/genzano_lfc_slverr.toml --release` on
+  rel8's database: SIGNOFF PASS, 30 passed. rel7 at efdaee8 gave the
+  same verdict and figures.
 - Hand-off: `make handoff` builds release 1.1's views into
   `build/genzano_lfc_slverr/handoff/`: the GDS with fill, the abstract LEF
   of the L, the final netlist and one without physical cells, one SPEF
   (ASAP7 has one set of extraction rules, and the timing corners differ by
   library only), the SDC of `func`, `shift` and `capture`, and Liberty
-  models at SS, TT and FF, each written in its own session. The abstract is
-  checked against the GDS, and sampled arcs of each model against the
-  block's own timing. The integration notes (doc/integration.rst) give
-  rel7's release 1.1 figures.
+  models at SS, TT and FF, each written in its own session and without
+  driving cells on the inputs. The abstract is checked against the GDS,
+  and sampled arcs of each model against the block's own timing. The
+  integration notes (doc/integration.rst) give rel8's release 1.1 figures,
+  and the hold margins that the top adds with the models (54, 35 and 26 ps
+  at SS, TT and FF).
 
 Run records are in runs/, each under its title, with the run table in
 runs/table.rst. Figures at placement use the platform's per-layer wire
@@ -135,9 +145,11 @@ then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, the same groups of
 `signoff/genzano_lfc_slverr.toml` on the patched copy (`make ci-slverr`),
 then the flow through placement with its own checks (`make place
-check-floorplan`) and `signoff run --early` on the placed database. A clean clone of 481f181
-(the code of release 1.1) took 19 minutes 34 seconds on this 15-core
-machine, with an empty HOME, at low priority beside a detailed route and
+check-floorplan`) and `signoff run --early` on the placed database. A clean clone of 0746f48
+(release 1.1) took 8 minutes 26 seconds on a 15-core machine, with the
+locked limits beside it and an empty HOME, at low priority beside rel8's
+synthesis and placement; a clean clone of 481f181 took 19 minutes 34
+seconds on another machine of the same size, beside a detailed route and
 an ECO run.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
@@ -162,20 +174,26 @@ same for release 1.0.
 
 Every stage runs on 8 threads, pinned in the Makefile, because the detailed
 router repeats a result exactly only at a fixed thread count (rel3, rel4,
-rel5 and rel7 gave the same markers after every pass). Run times vary with
+rel5, rel7 and rel8 gave the same markers after every pass). Run times vary with
 the machine and what else runs on it, so each is given with its processor
 time, and the number of markers after the router's first pass (13,692) is
 the stable figure of routability.
 
 | run | step | wall time | processor time |
 |---|---|---|---|
+| rel8 | `make signoff` (both releases from a fresh clone, alone) | 1 h 53 min | 11 h 8 min |
+| rel8 | of which detailed routing | 50 min | 6 h 7 min |
+| rel8 | `make handoff` (release 1.1) | 1 min 19 s | 2 min 6 s |
 | rel7 | `make final` (release 1.0 from a fresh clone) | 3 h 28 min | 20 h 12 min |
 | rel7 | of which detailed routing | 2 h 16 min | 16 h 17 min |
 | rel7 | `make signoff` (both releases, the ECO `slverr` included) | 1 h 16 min | 8 h 25 min |
 | rel7 | `make handoff` (release 1.1) | 2 min 26 s | 4 min |
 | rel5 | detailed routing, beside a second route | 3 h 1 min | 19 h 59 min |
 
-Each rel7 step ran beside other work (run record "Release build rel7").
+rel8 ran alone but for a CI run in its first 8 minutes (run record
+"Release build rel8"); each rel7 step ran beside other work (run record
+"Release build rel7"). The machines of rel7 and rel8 were of the same
+size but not the same machine.
 
 `ROUTE_LAST_PASS=0` stops the router after its first pass, and
 `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
@@ -223,6 +241,9 @@ and in both ECOs.
 layers and the L) and `flow/compare_model.tcl` (sampled arcs of each
 Liberty model against the block's own timing) run in `make handoff`, and
 each was seen to fail on bad inputs (run record "Hand-off views and their checks").
+`flow/timing_model.tcl` fails when an input of the block is still driven
+while its model is written, and was seen to fail on three bad inputs (the
+same record, section rel8).
 `flow/ir_estimate.tcl` estimates the static drop of a placed database to
 design the grid, and `flow/integration_figures.py` writes the generated
 tables of the integration notes from a build's sign-off run.

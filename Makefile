@@ -16,7 +16,7 @@ OPENROAD_PYTHON := openroad -python -exit
 SETUP := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/genzano_lfc.toml
 
-.PHONY: synth floorplan place cts grt route eco final views check-floorplan check-fourstate check-scan signoff signoff-1.0 signoff-early picture picture-final ci clean FORCE
+.PHONY: synth floorplan place cts grt route eco final views check-floorplan check-fourstate check-scan signoff signoff-early picture picture-final ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -177,14 +177,7 @@ picture-final: $(BUILD)/final.odb
 
 # Every check of the sign-off command on the final database, then our own.
 # Each runs whatever the others gave, and the target fails if any failed.
-# make signoff signs off release 1.0 and then the ECO slverr on top of it.
-signoff:
-	@status=0; \
-	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-slverr || status=1; \
-	exit $$status
-
-signoff-1.0: $(BUILD)/final.odb
+signoff: $(BUILD)/final.odb
 	@status=0; \
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/genzano_lfc || status=1; \
@@ -197,22 +190,19 @@ signoff-1.0: $(BUILD)/final.odb
 signoff-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb --out $(BUILD)/signoff-early
 
-# Every landing: the model's self-check, the sign-off's function groups of
-# release 1.0 and of the ECO slverr, then the flow through placement with its
-# own checks and the early sign-off
+# Every landing: the model's self-check, the sign-off's function groups, then
+# the flow through placement with its own checks and the early sign-off
 ci:
 	python3 model/genzano_lfc_model.py --check
 	python3 model/generate_cases.py --verify
 	$(MAKE) check-fourstate
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) ci-slverr
 	$(MAKE) place check-floorplan signoff-early
 
 clean:
 	@test -n "$(strip $(BUILD))" || { echo "BUILD is empty"; exit 1; }
-	rm -rf $(BUILD)/* $(SLVERR_BUILD)
+	rm -rf $(BUILD)/*
 
 FORCE:
 
-include eco/slverr/slverr.mk
 include flow/handoff.mk

@@ -64,7 +64,8 @@
       "+test=reuse +seed=6",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=register_errors"
     ]
   },
   "spec": "doc/plan.rst",

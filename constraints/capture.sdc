@@ -26,8 +26,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Scan enable is low in a capture cycle, so the functional paths are live.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is not held by case analysis here. The tester lowers it after
+# the last shift and raises it after the capture pulse, so its tree to every
+# scan flop and clock gate is timed against the tester's edges with the 40%
+# budget below. The shift paths are then timed too, as in shift mode.
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -227,12 +227,11 @@ def main(lef_path, gds_path):
         open_area = kdb.Region(die) - region - notch_region - pins.sized(pocket)
         expect(open_area.is_empty(), f"{layer}: {open_area.area() * dbu * dbu:.3f} um2 of the L left open "
                f"near {um(open_area.bbox())}")
-    width_share = notch.width() / die.width()
-    height_share = notch.height() / die.height()
-    expect(abs(width_share - float(flow["notch_width_share"])) <= TOLERANCE,
-           f"notch is {width_share:.1%} of the width, not {float(flow['notch_width_share']):.0%}")
-    expect(abs(height_share - float(flow["notch_height_share"])) <= TOLERANCE,
-           f"notch is {height_share:.1%} of the height, not {float(flow['notch_height_share']):.0%}")
+    # Larger than its shares is allowed, smaller never, compared in whole per mille
+    for label, span, whole, share in (("width", notch.width(), die.width(), flow["notch_width_share"]),
+                                      ("height", notch.height(), die.height(), flow["notch_height_share"])):
+        expect(span * 1000 >= round(float(share) * 1000) * whole,
+               f"notch is {span / whole:.2%} of the {label}, less than {float(share):.0%}")
 
     # Nothing of the GDS in the notch, on any layer but the die area's
     inside = kdb.Box(notch.left + 1, notch.bottom + 1, notch.right - 1, notch.top - 1)

@@ -72,12 +72,12 @@ def main(placed, routed=False):
     notch = notches.get("M9") or next(iter(notches.values()))
     expect(all(value == notch for value in notches.values()), "notch obstructions differ between layers")
     expect(notch[2] == die.xMax() and notch[3] == die.yMax(), "notch is not at the north-east corner")
-    notch_width = (notch[2] - notch[0]) / die.dx()
-    notch_height = (notch[3] - notch[1]) / die.dy()
-    expect(abs(notch_width - float(flow["notch_width_share"])) <= TOLERANCE,
-           f"notch is {notch_width:.1%} of the width, not {float(flow['notch_width_share']):.0%}")
-    expect(abs(notch_height - float(flow["notch_height_share"])) <= TOLERANCE,
-           f"notch is {notch_height:.1%} of the height, not {float(flow['notch_height_share']):.0%}")
+    # The notch holds the neighbour's bank, so it may be larger than its shares but never smaller.
+    # Shares are compared in whole per mille of the database units, to avoid rounding at the bound.
+    for label, span, whole, share in (("width", notch[2] - notch[0], die.dx(), flow["notch_width_share"]),
+                                      ("height", notch[3] - notch[1], die.dy(), flow["notch_height_share"])):
+        expect(span * 1000 >= round(float(share) * 1000) * whole,
+               f"notch is {span / whole:.2%} of the {label}, less than {float(share):.0%}")
 
     # Keep-out: notch blocked for placement, free of rows, cells and grid
     margin = round(float(flow["core_margin"]) * dbu)

@@ -26,8 +26,9 @@ if {[llength $misnamed]} {
 # Constraints with ideal clocks
 # scan_en is left free in the flow, so that the shift paths from QN to SI and
 # the scan_en tree are timed with the functional paths and get hold repair.
-# Its setup has no functional meaning (sign-off holds it low in func and gives
-# it 5 ns in shift), so setup from scan_en is dropped in this session only.
+# Its setup has no meaning at the functional period (sign-off holds it low in
+# func and high in shift, and times it in capture from the tester's 5 ns
+# edges), so setup from scan_en is dropped in this session only.
 set ::clock_tree_built 0
 read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]

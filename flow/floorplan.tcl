@@ -49,8 +49,13 @@ proc snap {value grid} {
 }
 set die_width [snap $width $x_grid]
 set die_height [snap [expr {$width / $aspect_ratio}] $y_grid]
-set notch_x [snap [expr {$die_width * (1.0 - $notch_width_share)}] $x_grid]
-set notch_y [snap [expr {$die_height * (1.0 - $notch_height_share)}] $y_grid]
+
+# Notch edges rounded outward, so that it is never smaller than its shares
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+set notch_x [snap_down [expr {$die_width * (1.0 - $notch_width_share)}] $x_grid]
+set notch_y [snap_down [expr {$die_height * (1.0 - $notch_height_share)}] $y_grid]
 set core_l_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)
                        - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 puts [format "cells %.0f um2, macros %.0f um2, L core %.0f um2 (%.1f%%)" \

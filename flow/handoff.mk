@@ -1,17 +1,8 @@
-# Hand-off views for chip integration, from a release's final database
-# RELEASE=1.1 (the default) hands off the ECO slverr, RELEASE=1.0 the first
-# release.
+# Hand-off views for chip integration, from the final database
 
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+RELEASE := 1.1.1
 HANDOFF_BUILD := $(BUILD)
 HANDOFF_VIEWS_TARGET := views
-else ifeq ($(RELEASE),1.1)
-HANDOFF_BUILD := $(SLVERR_BUILD)
-HANDOFF_VIEWS_TARGET := views-slverr
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
 
 HANDOFF := $(HANDOFF_BUILD)/handoff
 HANDOFF_CORNERS := ss ff tt

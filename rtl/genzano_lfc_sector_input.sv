@@ -2,7 +2,9 @@
 // A sector is registered in the accept register on its handshake and moves into the lookup stage at the
 // next edge, unless the lookup is holding a two-phase sector for its second phase. We keep a two-phase bit
 // for each slot beside the accept register, so that l1_ready is registered low for exactly the cycle in
-// which the sector behind a first phase would otherwise have to wait a second time.
+// which the sector behind a first phase would otherwise have to wait a second time. A sector that waits
+// while its slot's entry is written is marked stale, and the lookup then drops it as a sector for an idle
+// slot, because the slot was idle at its handshake.
 
 module genzano_lfc_sector_input
   import genzano_lfc_pkg::*;
@@ -29,6 +31,7 @@ module genzano_lfc_sector_input
   output logic [3:0]   accept_slot,
   output logic [3:0]   accept_sector,
   output logic         accept_two_phase,
+  output logic         accept_stale,
   output logic         accept_move,
   output logic [255:0] lookup_data
 );
@@ -61,6 +64,15 @@ module genzano_lfc_sector_input
     if (rst) accept_valid <= 1'b0;
     else if (l1_ready) accept_valid <= l1_valid;
     else accept_valid <= accept_valid & ~accept_move;
+  end
+
+  // Stale sector
+  // A table write at an edge after the handshake can only be the first write of a new load, since an
+  // entry is written only while it is idle.
+  always_ff @(posedge clk) begin
+    if (rst) accept_stale <= 1'b0;
+    else if (l1_valid & l1_ready) accept_stale <= 1'b0;
+    else if (accept_valid & ~accept_move & table_write & (table_write_slot == accept_slot)) accept_stale <= 1'b1;
   end
 
   assign accept_two_phase = two_phase[accept_slot];

@@ -33,6 +33,7 @@ module genzano_lfc_slot_table
   input  logic [3:0]   accept_slot,
   input  logic [3:0]   accept_sector,
   input  logic         accept_two_phase,
+  input  logic         accept_stale,
   output logic         lookup_hold,
   output logic         lookup_valid,
   output logic         lookup_phase,
@@ -215,7 +216,7 @@ module genzano_lfc_slot_table
     // Lookup checks
     assign entry_expected_hit[slot] = |(expected & sector_select);
     assign entry_received_hit[slot] = |(received & sector_select);
-    assign entry_pass[slot] = accept_move & accept_select[slot] & (state != STATE_IDLE)
+    assign entry_pass[slot] = accept_move & ~accept_stale & accept_select[slot] & (state != STATE_IDLE)
                               & entry_expected_hit[slot] & ~entry_received_hit[slot];
 
     // Phase count
@@ -312,7 +313,8 @@ module genzano_lfc_slot_table
   format_info_t         lookup_info;
   logic                 lookup_clk;
 
-  assign sector_idle = |(accept_select & entry_idle);
+  // A stale sector is judged as its slot stood at its handshake
+  assign sector_idle = accept_stale | |(accept_select & entry_idle);
   assign sector_expected = |(accept_select & entry_expected_hit);
   assign sector_received = |(accept_select & entry_received_hit);
   assign sector_pass = |entry_pass;

@@ -59,6 +59,7 @@ module genzano_lfc_write_path
   logic [3:0]   accept_slot;
   logic [3:0]   accept_sector;
   logic         accept_two_phase;
+  logic         accept_stale;
   logic         accept_move;
   logic         lookup_hold;
   logic         lookup_valid;
@@ -112,6 +113,7 @@ module genzano_lfc_write_path
     .accept_slot(accept_slot),
     .accept_sector(accept_sector),
     .accept_two_phase(accept_two_phase),
+    .accept_stale(accept_stale),
     .accept_move(accept_move),
     .lookup_data(lookup_data)
   );
@@ -136,6 +138,7 @@ module genzano_lfc_write_path
     .accept_slot(accept_slot),
     .accept_sector(accept_sector),
     .accept_two_phase(accept_two_phase),
+    .accept_stale(accept_stale),
     .lookup_hold(lookup_hold),
     .lookup_valid(lookup_valid),
     .lookup_phase(lookup_phase),

@@ -54,8 +54,8 @@ reason = "lockup latches where a scan chain passes from one clock to the other, 
 # AXI4-Lite ports that the register set does not use
 [[allow]]
 what = "constant_output"
-names = ["axi_bresp", "axi_rresp"]
-reason = "every access answers OKAY, since unmapped addresses read zero and ignore writes"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "a response is OKAY or SLVERR, so bit 0 of each response is always 0"
 
 [[allow]]
 what = "unread_input"

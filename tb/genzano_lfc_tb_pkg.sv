@@ -44,6 +44,11 @@ package genzano_lfc_tb_pkg;
   localparam logic [11:0] ADDRESS_SLOT_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_ERROR_BASE = 12'h010;
   localparam logic [31:0] ENABLE_HI_WRITABLE = 32'h0000_1777;
+  localparam int COUNTER_WORDS = 5;
+
+  // AXI4-Lite responses
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   localparam int ERROR_DESC_BUSY = 0;
   localparam int ERROR_SECTOR_IDLE = 1;
@@ -61,6 +66,47 @@ package genzano_lfc_tb_pkg;
       ERROR_SECTOR_UNEXPECTED: return "sector_unexpected";
       ERROR_SECTOR_DUPLICATE: return "sector_duplicate";
       default: return "format_disabled";
+    endcase
+  endfunction
+
+  // Register decode
+  // Address bits 1:0 are a byte offset that selects nothing, so we clear them first.
+  function automatic logic [11:0] register_word(logic [11:0] address);
+    /*verilator no_inline_task*/
+    return {address[11:2], 2'b00};
+  endfunction
+
+  function automatic bit is_error_counter(logic [11:0] address);
+    /*verilator no_inline_task*/
+    logic [11:0] word;
+    word = register_word(address);
+    return word >= ADDRESS_ERROR_BASE && word < ADDRESS_ERROR_BASE + 12'(4 * COUNTER_WORDS);
+  endfunction
+
+  function automatic int error_kind(logic [11:0] address);
+    /*verilator no_inline_task*/
+    return int'(address[11:2]) - int'(ADDRESS_ERROR_BASE[11:2]);
+  endfunction
+
+  // Expected response
+  // A write to the read-only slot status answers SLVERR as well.
+  function automatic logic [1:0] register_response(bit write, logic [11:0] address);
+    /*verilator no_inline_task*/
+    logic [11:0] word;
+    word = register_word(address);
+    if (word == ADDRESS_ENABLE_LO || word == ADDRESS_ENABLE_HI || is_error_counter(word)) return RESPONSE_OKAY;
+    if (word == ADDRESS_SLOT_STATUS && !write) return RESPONSE_OKAY;
+    return RESPONSE_SLVERR;
+  endfunction
+
+  function automatic string response_name(logic [1:0] response);
+    /*verilator no_inline_task*/
+    case (response)
+      RESPONSE_OKAY: return "OKAY";
+      2'b01: return "EXOKAY";
+      RESPONSE_SLVERR: return "SLVERR";
+      2'b11: return "DECERR";
+      default: return "unknown";
     endcase
   endfunction
 

@@ -74,6 +74,8 @@ def main(placed, routed=False):
     expect(notch[2] == die.xMax() and notch[3] == die.yMax(), "notch is not at the north-east corner")
     # The notch holds the neighbour's bank, so it may be larger than its shares but never smaller.
     # Shares are compared in whole per mille of the database units, to avoid rounding at the bound.
+    notch_width = (notch[2] - notch[0]) / die.dx()
+    notch_height = (notch[3] - notch[1]) / die.dy()
     for label, span, whole, share in (("width", notch[2] - notch[0], die.dx(), flow["notch_width_share"]),
                                       ("height", notch[3] - notch[1], die.dy(), flow["notch_height_share"])):
         expect(span * 1000 >= round(float(share) * 1000) * whole,
@@ -212,7 +214,7 @@ def main(placed, routed=False):
         expect(not unrouted, f"{len(unrouted)} signal nets without wires, for example {unrouted[:3]}")
 
     print(f"SLVT {slvt} of {len(logic)} logic cells ({slvt_share:.1%})")
-    print(f"die {width:.2f} x {height:.2f} um, notch {notch_width:.0%} x {notch_height:.0%}, "
+    print(f"die {width:.2f} x {height:.2f} um, notch {notch_width:.1%} x {notch_height:.1%}, "
           f"L core {l_area:.0f} um2, utilization {utilization:.1%}, macros {len(macros)}, ports {len(block.getBTerms())}")
     report(failures)
 

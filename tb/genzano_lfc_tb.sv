@@ -2946,6 +2946,116 @@ module genzano_lfc_tb;
     end
   endtask
 
+  // An idle-slot sector at the edge of its slot's descriptor, made to wait one
+  // cycle in the sector register behind a two-phase sector. It must still be
+  // dropped as a sector for an idle slot when it reaches the lookup, where the
+  // slot is busy by then.
+  task automatic stray_race(int index);
+    Load first;
+    Load second;
+    Sector first_sector;
+    Sector real_sectors [2];
+    Sector stray;
+    AxiOp read;
+    logic [31:0] data;
+    logic l1_ready_after;
+    int expected [3];
+    int writes_before;
+    int race;
+    wait_quiet();
+    writes_before = write_count;
+
+    // The race is at an odd edge, so that an AXI read can be handshaken at race + 4
+    race = cycle + 12;
+    race += 1 - race % 2;
+
+    // R8 load in slot 3, whose sector holds the lookup for its second phase at the race
+    first = new_load('h00, 32'hffff_ffff, SWIZZLE_RGBA, 3);
+    first.not_before = race - 3;
+    issue(first);
+    first_sector = find_sector(first, 0);
+
+    // R16 load in slot 11 and the stray sector, far apart in their data
+    second = new_load('h0c, 32'hffff_ffff, SWIZZLE_RGBA, 11);
+    second.not_before = race - 1;
+    for (int t = 0; t < 32; t++) second.element[t] = 128'(16'h0011 + 16'h0100 * t);
+    issue(second);
+    for (int k = 0; k < 2; k++) real_sectors[k] = find_sector(second, k);
+    stray = stray_idle(11, race - 1);
+    stray.forced = 1'b1;
+    stray.index = index;
+    stray.data = {16{16'hffff}};
+
+    // ERROR_SECTOR_IDLE read at edge race + 4, which sees the counter of edge race + 3
+    read = make_read(ADDRESS_ERROR_BASE + 12'(4 * ERROR_SECTOR_IDLE));
+    read.start_after = (race + 3) / 2;
+    read_queue.push_back(read);
+
+    // o_l1_ready is captured before cycle moves on, so it shows what edge race + 1 samples
+    wait (cycle == race);
+    l1_ready_after = o_l1_ready;
+    wait_done(read);
+    while (!real_sectors[1].sent) @(negedge clk);
+
+    if (first.taken_cycle != race - 2 || first_sector.sent_cycle != race - 1 || second.taken_cycle != race ||
+        stray.sent_cycle != race) begin
+      fail($sformatf("stimulus: handshakes at edges %0d, %0d, %0d and %0d, planned %0d, %0d, %0d and %0d",
+                     first.taken_cycle, first_sector.sent_cycle, second.taken_cycle, stray.sent_cycle, race - 2,
+                     race - 1, race, race));
+    end
+    if (l1_ready_after !== 1'b0) begin
+      fail($sformatf("stimulus: l1_ready high at edge %0d, so the stray sector did not wait", race + 1));
+    end
+    if (error_count[ERROR_SECTOR_IDLE] != 1) fail("stimulus: the model did not count the stray sector");
+    $display("stray sector %0d: descriptors at edges %0d and %0d, sectors at %0d, %0d (stray), %0d and %0d, l1_ready %0d at edge %0d",
+             index, first.taken_cycle, second.taken_cycle, first_sector.sent_cycle, stray.sent_cycle,
+             real_sectors[0].sent_cycle, real_sectors[1].sent_cycle, l1_ready_after, race + 1);
+
+    if (!read.checked || read.ar_clk_cycle != race + 4) begin
+      fail($sformatf("stimulus: sector_idle read handshaken at edge %0d, planned %0d", read.ar_clk_cycle, race + 4));
+    end
+    if (read.read_data !== 32'd1) begin
+      fail($sformatf("stray sector %0d: sector_idle reads %0d at edge %0d, expected 1", index, read.read_data,
+                     read.ar_clk_cycle));
+    end
+
+    // Sector counters, once the last sector can have been counted
+    wait_cycles(4);
+    expected = '{1, 0, 0};
+    for (int k = 0; k < 3; k++) begin
+      axi_read(ADDRESS_ERROR_BASE + 12'(4 * (ERROR_SECTOR_IDLE + k)), data, 1'b1);
+      $display("stray sector %0d: %s reads %0d", index, error_name(ERROR_SECTOR_IDLE + k), data);
+      if (data !== 32'(expected[k])) begin
+        fail($sformatf("stray sector %0d: %s reads %0d, expected %0d", index, error_name(ERROR_SECTOR_IDLE + k), data,
+                       expected[k]));
+      end
+    end
+
+    // Writes of both loads
+    wait_quiet();
+    check_counters();
+    if (!first.finished || !second.finished || write_count - writes_before != first.writes.size() + second.writes.size()) begin
+      fail($sformatf("stray sector %0d: %0d writes, expected %0d of %s and %0d of %s", index, write_count - writes_before,
+                     first.writes.size(), describe_load(first), second.writes.size(), describe_load(second)));
+    end
+  endtask
+
+  // Index 9 is one that an R16 load never expects
+  task automatic test_stray_sector();
+    int indexes [2] = '{0, 9};
+    foreach (indexes[k]) begin
+
+      // Counters cleared before each case
+      for (int kind = 0; kind < 5; kind++) axi_write(ADDRESS_ERROR_BASE + 12'(4 * kind), 32'h0);
+      check_counters();
+      for (int kind = 0; kind < 5; kind++) begin
+        if (error_count[kind] != 0) fail($sformatf("stimulus: %s not cleared in the model", error_name(kind)));
+      end
+
+      stray_race(indexes[k]);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "formats";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2957,7 +3067,10 @@ module genzano_lfc_tb;
       "formats": test_formats();
       "ordering": test_ordering();
       "backpressure": test_backpressure();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_stray_sector();
+      end
       "reset_clk": test_reset_clk();
       "reset_axi": test_reset_axi();
       "registers": test_registers();
@@ -2965,6 +3078,7 @@ module genzano_lfc_tb;
       "workload": test_workload();
       "random": test_random();
       "register_errors": test_register_errors();
+      "stray_sector": test_stray_sector();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -2950,7 +2950,7 @@ module genzano_lfc_tb;
   // cycle in the sector register behind a two-phase sector. It must still be
   // dropped as a sector for an idle slot when it reaches the lookup, where the
   // slot is busy by then.
-  task automatic stray_race(int index);
+  task automatic stray_race(int slot, int ahead, int index);
     Load first;
     Load second;
     Sector first_sector;
@@ -2962,26 +2962,28 @@ module genzano_lfc_tb;
     int expected [3];
     int writes_before;
     int race;
+    string name;
     wait_quiet();
     writes_before = write_count;
+    name = $sformatf("stray sector %0d of slot %0d", index, slot);
 
     // The race is at an odd edge, so that an AXI read can be handshaken at race + 4
     race = cycle + 12;
     race += 1 - race % 2;
 
-    // R8 load in slot 3, whose sector holds the lookup for its second phase at the race
-    first = new_load('h00, 32'hffff_ffff, SWIZZLE_RGBA, 3);
+    // R8 load ahead, whose sector holds the lookup for its second phase at the race
+    first = new_load('h00, 32'hffff_ffff, SWIZZLE_RGBA, ahead);
     first.not_before = race - 3;
     issue(first);
     first_sector = find_sector(first, 0);
 
-    // R16 load in slot 11 and the stray sector, far apart in their data
-    second = new_load('h0c, 32'hffff_ffff, SWIZZLE_RGBA, 11);
+    // R16 load and the stray sector in the same slot, far apart in their data
+    second = new_load('h0c, 32'hffff_ffff, SWIZZLE_RGBA, slot);
     second.not_before = race - 1;
     for (int t = 0; t < 32; t++) second.element[t] = 128'(16'h0011 + 16'h0100 * t);
     issue(second);
     for (int k = 0; k < 2; k++) real_sectors[k] = find_sector(second, k);
-    stray = stray_idle(11, race - 1);
+    stray = stray_idle(slot, race - 1);
     stray.forced = 1'b1;
     stray.index = index;
     stray.data = {16{16'hffff}};
@@ -3007,16 +3009,15 @@ module genzano_lfc_tb;
       fail($sformatf("stimulus: l1_ready high at edge %0d, so the stray sector did not wait", race + 1));
     end
     if (error_count[ERROR_SECTOR_IDLE] != 1) fail("stimulus: the model did not count the stray sector");
-    $display("stray sector %0d: descriptors at edges %0d and %0d, sectors at %0d, %0d (stray), %0d and %0d, l1_ready %0d at edge %0d",
-             index, first.taken_cycle, second.taken_cycle, first_sector.sent_cycle, stray.sent_cycle,
+    $display("%s: descriptors at edges %0d and %0d, sectors at %0d, %0d (stray), %0d and %0d, l1_ready %0d at edge %0d",
+             name, first.taken_cycle, second.taken_cycle, first_sector.sent_cycle, stray.sent_cycle,
              real_sectors[0].sent_cycle, real_sectors[1].sent_cycle, l1_ready_after, race + 1);
 
     if (!read.checked || read.ar_clk_cycle != race + 4) begin
       fail($sformatf("stimulus: sector_idle read handshaken at edge %0d, planned %0d", read.ar_clk_cycle, race + 4));
     end
     if (read.read_data !== 32'd1) begin
-      fail($sformatf("stray sector %0d: sector_idle reads %0d at edge %0d, expected 1", index, read.read_data,
-                     read.ar_clk_cycle));
+      fail($sformatf("%s: sector_idle reads %0d at edge %0d, expected 1", name, read.read_data, read.ar_clk_cycle));
     end
 
     // Sector counters, once the last sector can have been counted
@@ -3024,10 +3025,9 @@ module genzano_lfc_tb;
     expected = '{1, 0, 0};
     for (int k = 0; k < 3; k++) begin
       axi_read(ADDRESS_ERROR_BASE + 12'(4 * (ERROR_SECTOR_IDLE + k)), data, 1'b1);
-      $display("stray sector %0d: %s reads %0d", index, error_name(ERROR_SECTOR_IDLE + k), data);
+      $display("%s: %s reads %0d", name, error_name(ERROR_SECTOR_IDLE + k), data);
       if (data !== 32'(expected[k])) begin
-        fail($sformatf("stray sector %0d: %s reads %0d, expected %0d", index, error_name(ERROR_SECTOR_IDLE + k), data,
-                       expected[k]));
+        fail($sformatf("%s: %s reads %0d, expected %0d", name, error_name(ERROR_SECTOR_IDLE + k), data, expected[k]));
       end
     end
 
@@ -3035,25 +3035,31 @@ module genzano_lfc_tb;
     wait_quiet();
     check_counters();
     if (!first.finished || !second.finished || write_count - writes_before != first.writes.size() + second.writes.size()) begin
-      fail($sformatf("stray sector %0d: %0d writes, expected %0d of %s and %0d of %s", index, write_count - writes_before,
+      fail($sformatf("%s: %0d writes, expected %0d of %s and %0d of %s", name, write_count - writes_before,
                      first.writes.size(), describe_load(first), second.writes.size(), describe_load(second)));
     end
   endtask
 
+  // Counters cleared before each race
+  task automatic stray_case(int slot, int ahead, int index);
+    for (int kind = 0; kind < 5; kind++) axi_write(ADDRESS_ERROR_BASE + 12'(4 * kind), 32'h0);
+    check_counters();
+    for (int kind = 0; kind < 5; kind++) begin
+      if (error_count[kind] != 0) fail($sformatf("stimulus: %s not cleared in the model", error_name(kind)));
+    end
+
+    stray_race(slot, ahead, index);
+  endtask
+
   // Index 9 is one that an R16 load never expects
   task automatic test_stray_sector();
-    int indexes [2] = '{0, 9};
-    foreach (indexes[k]) begin
+    stray_case(11, 3, 0);
+    stray_case(11, 3, 9);
 
-      // Counters cleared before each case
-      for (int kind = 0; kind < 5; kind++) axi_write(ADDRESS_ERROR_BASE + 12'(4 * kind), 32'h0);
-      check_counters();
-      for (int kind = 0; kind < 5; kind++) begin
-        if (error_count[kind] != 0) fail($sformatf("stimulus: %s not cleared in the model", error_name(kind)));
-      end
-
-      stray_race(indexes[k]);
-    end
+    // Every slot in turn, because each slot entry has its own check. Slots
+    // that test_errors keeps out of use are released first.
+    foreach (slot_reserved[s]) slot_reserved[s] = 0;
+    for (int slot = 0; slot < 16; slot++) stray_case(slot, (slot + 8) % 16, 0);
   endtask
 
   initial begin

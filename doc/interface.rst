@@ -225,14 +225,19 @@ Handshakes
 
 Every port uses valid and ready. A transfer happens at a rising edge of the
 port's clock at which both are high, and we call that edge its handshake.
-Every output is driven straight from a flip-flop, and no ready output
-depends on an input of the same cycle.
+Every output is driven from flip-flops of its port's clock, and no output
+depends on an input of the same cycle. All outputs come straight from a
+flip-flop, except bit 1 of ``axi_bresp`` and ``axi_rresp`` from release 1.1
+on, which is decoded from ``axi_clk`` flip-flops. The AXI4-Lite outputs
+therefore change only at ``axi_clk`` edges.
 
 The block takes descriptors and sectors only at a handshake, so a sender may
 change or drop ``desc_valid`` and ``l1_valid`` at any time. In the other
 direction, once ``wr_valid`` is high it stays high, and every ``wr_*`` field
 holds, until the handshake. A write is never withdrawn or changed. The same
 holds for ``axi_bvalid`` and ``axi_rvalid`` with their fields.
+``wr_valid`` never waits for ``wr_ready``, so the register file may hold
+``wr_ready`` low until it sees ``wr_valid``.
 The block reacts to ``wr_ready``, ``axi_bready`` and ``axi_rready`` at the
 handshake edge itself, so each of these ports can move one transfer every
 cycle.
@@ -346,10 +351,18 @@ with ``wr_lane_mask`` 0 and ``wr_data`` 0. The issue stage must therefore
 reserve ``desc_dest`` until the load's last write, even when its select is 7.
 
 Loads drain one at a time and the writes of two loads never interleave. The
-drain always takes the ready load with the oldest descriptor, so no load
-starves, but the order of loads at the port is otherwise free. The
-testbench checks each load's writes as one unbroken group in the order
-above and accepts the groups in any order.
+drain takes a load as soon as it is ready and there is room, up to four
+loads at a time (the one at the port included), and always the ready load
+with the oldest descriptor. Loads leave in the order they were taken, so
+while the port is stalled, a younger load that became ready first can leave
+before an older one. The testbench checks each load's writes as one
+unbroken group in the order above.
+
+When the drain holds no other load, a load's first write is offered at most
+7 cycles after the load becomes ready. A write that waited for ``wr_ready``
+is followed by three cycles without ``wr_valid`` while the rows behind it
+are read again. Apart from that refill, a load's writes follow one every
+cycle while ``wr_ready`` stays high.
 
 As an example, take an RGBA8 load in warp 5 with ``desc_dest`` 254,
 ``desc_swizzle`` 0x688 (selects 0, 1, 2, 3) and lane mask 0x0000FFFF. It
@@ -409,12 +422,16 @@ Requests that meet
      - any order and interleaving is allowed and gives the same writes
    * - a sector for a slot that is ready or draining
      - dropped as unexpected or duplicate, and the load's data is unchanged
+   * - a sector for a ready or draining slot, handshaken at the edge of that
+       slot's last write or at the edge before it
+     - dropped, and counted as a sector for an idle slot, as unexpected or
+       as duplicate. Which counter is free.
    * - a phase write and a drain read on one slot memory row
      - cannot happen, because a slot is read only after its last phase is
        written and no sector for it is taken afterwards
    * - two loads ready at once
-     - drained one after the other and never interleaved. The drain prefers
-       the older descriptor, and the testbench accepts either order.
+     - drained one after the other and never interleaved. The older leaves
+       first when both are ready when the drain takes one.
    * - an AXI4-Lite write and read of one register
      - a read whose handshake is at the edge where the write takes effect
        returns the old value, and a later one the new value
@@ -487,7 +504,8 @@ domain behave as follows.
        ``axi_arready``), and so are ``wr_valid``, or ``axi_bvalid`` and
        ``axi_rvalid``. A transfer
        handshaken at edges 1 to 3 may be lost, and none can happen after
-       edge 3 until the ports open again.
+       edge 3 until the ports open again. A write that the block still
+       offers at edges 1 to 3 is a correct write of its load.
    * - pin rises
      - the ready outputs are high from edge 3, so the first handshake can be
        at edge 4
@@ -507,6 +525,9 @@ data. It holds at most one write and one read. The write address and the
 write data can come in either order, together or apart, and each is held
 until the other arrives. After taking an address it takes no other address
 until the write's response has been handshaken, and the same holds for data.
+``axi_awready`` and ``axi_wready`` are high again from the edge of that
+handshake, and ``axi_arready`` from the edge at which the read response is
+handshaken.
 A write takes effect at the ``axi_clk`` edge after the later of its two
 handshakes, and ``axi_bvalid`` is high from that edge. A read's data is
 sampled at the edge of its address handshake, and ``axi_rvalid`` is high
@@ -596,13 +617,19 @@ Every other access is answered with OKAY.
      - none
 
 A response comes at the same edge as its ``axi_bvalid`` or ``axi_rvalid``
-and is held with it. While no response is valid, and after either reset,
-both response outputs are 2'b00. Release 1.0 answered OKAY to every access,
+and is held with it. While no response is valid, and after ``axi_rst_n``,
+both response outputs are 2'b00. ``rst_n`` alone leaves AXI4-Lite transfers
+and their responses as they are. Release 1.0 answered OKAY to every access,
 read 0 from an offset that names no register and dropped writes to it and
-to ``SLOT_STATUS``. Release 1.1 changes only the responses.
+to ``SLOT_STATUS``. Later releases change only the responses.
 
 The status and counters live in the ``clk`` domain. A read returns their
-values from the ``clk`` cycle that ends at its address handshake.
+values from the ``clk`` cycle that ends at its address handshake. A slot
+reads busy from the edge after its descriptor's handshake. It reads ready
+from the write edge of its last phase (the plan, section Pipeline, table
+"Latency to slot SRAM"), or from the edge after the descriptor's handshake
+when it expects no sector. It reads idle from the handshake of its last
+write.
 
 A counter clear applies at the first ``clk`` edge after the ``axi_clk`` edge
 at which the write takes effect. After that edge the counter is 1 if an

@@ -504,6 +504,14 @@ normally but stores nothing, and its phases still count until the write
 edge. The drain's first read of a slot always comes after the write edge of
 its last phase, so a row is never read and written in the same cycle.
 
+A descriptor is registered at its handshake and written into its entry at
+the next edge, and a sector is judged against its entry when it leaves the
+accept register. A sector that waited there could therefore meet an entry
+written after its own handshake. The accept register carries a stale bit,
+set when its slot's entry is written while the sector waits, and the lookup
+drops a stale sector as a sector for an idle slot, since the slot was idle
+at its handshake.
+
 
 Drain
 -----
@@ -522,8 +530,8 @@ enable of the output bank directly, through the bank's clock gates, so the
 port can move one write every cycle. When
 ``wr_ready`` is low the bank holds its write, and the rows already read
 behind it are dropped and read again from slot SRAM, where they stay until
-the slot is idle. A stall therefore costs a few cycles of refill, never a
-lost or repeated write, and the drain stays far smaller than a buffer of
+the slot is idle. A stall therefore costs three cycles of refill (the
+interface, section Register writes), never a lost or repeated write, and the drain stays far smaller than a buffer of
 four or five writes.
 
 
@@ -592,6 +600,12 @@ drives each tile from its own buffer at the centre of its sinks, and then
 lets repair build the trunk to those buffers. Repair alone left leaf nets
 up to 77 by 60 um, whose far pins missed the slew limit once routed.
 
+The tester changes ``scan_en`` between the last shift and the capture pulse
+and again after it, with 40% of its 5 ns period outside the block. The
+``capture`` mode therefore leaves ``scan_en`` free, and times its tree to
+every scan flop and clock gate against the tester's edges. ``func`` holds it
+at 0 and ``shift`` at 1.
+
 
 Clocks
 ------
@@ -616,8 +630,8 @@ Clocks
    * - both
      - 5 ns
      - shift, capture
-     - the tester, with ``scan_en`` at 1 in shift and 0 in capture, and
-       ``axi_clk`` past the divider
+     - the tester, with ``scan_en`` at 1 in shift and timed as an input in
+       capture, and ``axi_clk`` past the divider
 
 No clock is asynchronous. Every clock has 27 ps of setup and 8 ps of hold
 uncertainty. The divider delays ``axi_clk`` against ``clk`` by a
@@ -657,7 +671,8 @@ the sign-off timing at FF checks.
 In a scan capture cycle the tester drives ``axi_clk`` past the divider, so
 the source latency is gone, and hold from ``axi_clk`` to ``clk`` loses the
 early figure. The ``capture`` mode times that case, with both clocks at 200
-MHz and every port at 40% of the period. Hold repair must see it too. After
+MHz and every port at 40% of the period, ``scan_en`` included. Hold repair
+must see it too. After
 routing, the ECO stage extracts parasitics and repairs slew, setup and hold
 in ``func``, then sets the source latency of ``axi_clk`` to 0 and repairs
 hold again. It then legalizes only the new and resized cells, routes
@@ -671,10 +686,10 @@ cycle otherwise.
 Floorplan
 ---------
 
-The outline is an L. It is a 1.4:1 rectangle of 192 by 137 um less a
-north-east notch of 77 by 62 um, which holds the neighbouring register-file
-bank, so the inner corner is at (115, 75). The derivation is in Sizes and
-margins below. Where the tools take a polygon the die is the L. Otherwise it
+The outline is an L. It is a 1.4:1 rectangle of 183.6 by 131.76 um less a
+north-east notch of 73.44 by 60.48 um (40.0% of the width and 45.9% of the
+height), which holds the neighbouring register-file bank, so the inner
+corner is at (110.16, 71.28). The derivation is in Sizes and margins below. Where the tools take a polygon the die is the L. Otherwise it
 is the bounding box with the notch cut from the rows and blocked on every
 layer, and the abstract shows the L.
 
@@ -697,13 +712,13 @@ leave through the notch to the register file.
      - lanes of even macros in the north half, of odd macros in the south
        half
    * - even macro group (0, 2, 4, 6)
-     - north-east corner of the west arm, about x 47 to 105, y 101 to 135
+     - north-east corner of the west arm, about x 40 to 98, y 95 to 129
      - upright, pin edge west
    * - odd macro group (1, 3, 5, 7)
-     - south arm under the notch, about x 125 to 183, y 31 to 65
+     - south arm under the notch, about x 116 to 174, y 24 to 57
      - upright, pin edge west
    * - drain strips, about 10 um wide
-     - between each group and its notch edge (x 105 to 115, and y 65 to 75)
+     - between each group and its notch edge (x 98 to 110, and y 57 to 71)
      - output bank registers beside the write pins
    * - slot table
      - near the south edge
@@ -855,9 +870,12 @@ which gives 3,240 plus 4,510, about 7,750 um2 of cells. The eight macros add
 Utilization counts cells and macros against the area of the L, and at the
 starting 46% the L needs 21,700 um2. The notch removes 0.40 x 0.45 = 18% of
 the bounding box, so the box is 21,700 / 0.82 = 26,500 um2, and at 1.4:1 that
-is 192.6 by 137.6 um. We take 192 by 137 um with a notch of 77 by 62 um,
-rounded to the row and site grid in the floorplan script. The L then has
-21,530 um2 and starts at 46.4%.
+is 192.6 by 137.6 um. We planned 192 by 137 um with a notch of 77 by 62 um,
+which gives an L of 21,530 um2 at 46.4%. The built outline is sized from
+the synthesized cell area instead (see Trial synthesis and RTL freeze). The
+floorplan script rounds the die to the 0.432 um site and 2.16 um row grid,
+and the notch's edges outward to the same grid, so the notch is never less
+than 40% of the width and 45% of the height.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -962,31 +980,31 @@ Pins
      - layers
      - pitch per layer
    * - west
-     - 137 um
+     - 131.76 um
      - 266
      - M4, M6
-     - 1.03 um
+     - 0.99 um
    * - south
-     - 192 um
+     - 183.6 um
      - 219
      - M5, M7
-     - 1.75 um
+     - 1.68 um
    * - notch, vertical inner edge
-     - 62 um
+     - 60.48 um
      - 264
      - M4, M6
-     - 0.47 um
+     - 0.46 um
    * - notch, horizontal inner edge
-     - 77 um
+     - 73.44 um
      - 281
      - M5, M7
-     - 0.55 um
+     - 0.52 um
 
 The west edge carries 256 data bits, valid, ready and two 4-bit indexes. The
 south edge carries 70 descriptor pins, 112 AXI4-Lite pins, 4 clock and reset
 pins and 33 scan pins. Each notch edge carries 256 data bits and 8 lane mask
 bits, and the horizontal one also the 17 control pins. The tightest pitch,
-0.47 um on the vertical inner edge, is still about 10 M4 tracks or 7 M6
+0.46 um on the vertical inner edge, is still about 10 M4 tracks or 7 M6
 tracks per pin.
 
 IR drop
@@ -1131,9 +1149,6 @@ plan's first estimate. The outline joins the sign-off limits at RTL freeze.
    * - die (bounding box of the L)
      - 192 by 137 um
      - 183.6 by 131.76 um
-   * - inner corner of the notch
-     - (115, 75)
-     - (110.16, 73.44)
    * - utilization of the L, placed
      - 46%
      - 46.1%
@@ -1141,17 +1156,16 @@ plan's first estimate. The outline joins the sign-off limits at RTL freeze.
      - 0
      - +49.9 ps (ideal clocks)
 
-The notch is 44.3% of the height rather than 45%, because its edge snaps to
-the 2.16 um row and track grid.
-
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. It is the RTL that run5 synthesized and placed, and the
-outline below follows from it at 46% utilization of the L. These are the
-figures for the sign-off limits.
+The RTL was frozen at run5, and the outline follows from it at 46%
+utilization of the L. Since then it has taken two changes, each with its
+reason in the commit that made it: the SLVERR responses of release 1.1,
+and from release 1.1.1 the stale bit of the accept register (section Slot
+table). These are the figures of release 1.1.1 (rel9).
 
-.. list-table:: Frozen outline
+.. list-table:: Outline and size
    :header-rows: 1
    :widths: 50 50
 
@@ -1160,46 +1174,38 @@ figures for the sign-off limits.
    * - bounding box
      - 183.6 by 131.76 um (24,191 um2)
    * - notch (north-east)
-     - 73.44 by 58.32 um, inner corner at (110.16, 73.44)
+     - 73.44 by 60.48 um, inner corner at (110.16, 71.28)
    * - die area of the L
-     - 19,908 um2
+     - 19,749 um2
    * - core area of the L (2.16 um margin)
-     - 18,564 um2
+     - 18,406 um2
    * - cell area after placement, with taps and the eight macros
-     - 8,539 um2 (macros 2,247 um2)
+     - 8,572 um2 (macros 2,247 um2)
    * - cells after synthesis, macros included
-     - 46,848, with 7,386 flip-flops and 166 clock gates
+     - 46,845, with 7,387 flip-flops and 166 clock gates
    * - utilization of the L after placement
-     - 46.0%
+     - 46.6%
 
 Any later change to the RTL needs a reason from a timing or sign-off
 report, a review finding or a failing test, and the commit that makes it
 states that reason.
 
-ECO slverr (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~
+SLVERR responses
+~~~~~~~~~~~~~~~~
 
-Release 1.1 answers SLVERR to an access outside the register map and to a
-write of ``SLOT_STATUS`` (the interface, section Register set). It is made as
-an ECO on release 1.0's final database, so the frozen RTL and scripts still
-build release 1.0. The RTL change and its testbench change are patches in
-``eco/slverr/``, which make applies to a copy under ``build/``.
+The register set answers SLVERR to an access outside the register map and
+to a write of ``SLOT_STATUS`` (the interface, section Register set). Both
+response bits are decoded from the held write and read addresses and
+qualified by ``axi_bvalid`` and ``axi_rvalid``. The held address cannot
+change while its response is valid, so no register is added. Bit 0 of each
+response is tied to 0.
 
-Both response bits are decoded from the held write and read addresses and
-qualified by ``axi_bvalid`` and ``axi_rvalid``. The held address cannot change
-while its response is valid, so no register is added, and the clock trees,
-scan chains and slice sites stay as release 1.0 built them. Bit 0 of each
-response stays on the tie cell.
-
-Release 1.0 has no spare cells, so the ECO cannot be a metal-only change.
-The two cones are copied from a synthesis of the patched RTL into the
-database as new cells (register names match, gate names do not),
-legalized with every release 1.0 cell locked, and only the changed nets and
-those of the new cells' neighbours are routed again, in scratch sessions
-that hold every other wire. The base layers therefore change where the new
-cells stand, and the fill around them is placed again. The sign-off
-configuration ``genzano_lfc_slverr`` holds ports, pins, pin order, outline,
-placement and the clock tree to release 1.0's final database.
+Release 1.1 added this as an ECO on release 1.0's final database, which had
+no spare cells, so the two cones were copied in as new cells, legalized
+with every other cell locked and routed in scratch sessions. Its patches,
+scripts and sign-off configuration are kept in ``eco/slverr/`` and run at
+commit 0746f48. From release 1.1.1 the change is part of the RTL and the
+layout is built from it.
 
 
 Performance

@@ -185,9 +185,9 @@ A second reading of the plan found three more cases.
        capture. With ``scan_en`` at 0 both clocks come from the tester
        without the divider's delay that the functional timing counts on.
      - serious for test
-     - A third timing mode, ``capture`` (``scan_en`` at 0, both clocks
-       rising together with no divider latency), joins ``func`` and
-       ``shift`` at every corner. Until it passes after routing, the
+     - A third timing mode, ``capture`` (both clocks rising together with
+       no divider latency, ``scan_en`` timed from the tester's edges), joins
+       ``func`` and ``shift`` at every corner. Until it passes after routing, the
        integration notes require one clock per capture cycle.
      - The capture mode in the sign-off timing run. rel4b's sign-off
        passed capture hold at every corner (+2.7 ps at FF), so the
@@ -195,4 +195,5 @@ A second reading of the plan found three more cases.
        database that passes it (run records "Capture-mode hold between clk
        and axi_clk" and "Release build rel4"). rel5, the signed-off build
        of release 1.0, passed it too (+2.7 ps at FF; run record "Release
-       build rel5").
+       build rel5"), and so did rel9, release 1.1.1, with ``scan_en`` free
+       (+3.9 ps at FF; run record "Release build rel9").

@@ -9,25 +9,23 @@ faces the bank on the notch's two inner edges, and the descriptor,
 AXI4-Lite, clock, reset and scan pins are on the south edge. The block
 relies on the core around it for a few things, which are collected here.
 
-The figures in these notes come from rel8's build of release 1.1 (commit
-0746f48, run records "Release build rel8" and "ECO slverr"), which ended
-SIGNOFF PASS with an empty pending list. Release 1.1 is release 1.0 with
-the ECO ``slverr``, which makes bit 1 of ``axi_bresp`` and ``axi_rresp``
-answer SLVERR to an access outside the register map. Release 1.0 tied both
-to 0. Its pins, outline, placement and clock tree are release 1.0's, so
-what these notes say of the outline, pins, scan and power holds for both
-releases. The tables are generated from rel8's release 1.1 build folder by
-``flow/integration_figures.py`` and are collected in the last section,
-Generated figures.
+The figures in these notes come from rel9's build of release 1.1.1 (commit
+89bf039, run record "Release build rel9"), which ended SIGNOFF PASS with an
+empty pending list. Release 1.1.1 answers SLVERR to an access outside the
+register map on bit 1 of ``axi_bresp`` and ``axi_rresp``, as release 1.1
+did, and its notch is 2.16 um taller than that of releases 1.0 and 1.1, so
+its abstract replaces theirs. The tables are generated from rel9's build
+folder by ``flow/integration_figures.py`` and are collected in the last
+section, Generated figures.
 
 
 Outline and notch
 -----------------
 
 All coordinates are in um from the south-west corner of the bounding box.
-The notch takes 40% of the width and 44.3% of the height rather than the
-planned 45%, because its edges snap to the 2.16 um row and track grid. Our
-rows keep 2.16 um from the edges of the L, the notch's inner edges
+The notch takes 40.0% of the width and 45.9% of the height, because its
+edges are rounded outward to the 0.432 um site and 2.16 um row grid, so it
+is never smaller than the 40% by 45% that the bank needs. Our rows keep 2.16 um from the edges of the L, the notch's inner edges
 included, so the core is a smaller L with an inner corner of its own. The
 table "Outline and notch" gives the bounding box, the notch and both Ls.
 
@@ -136,9 +134,9 @@ not from the clock pin. Outputs are driven straight from flip-flops, and
 inputs go straight to flip-flops through at most their load enable, so the
 inside keeps only the wire and the register's timing (Genzano-LFC
 plan, section Port budgets). The exception is bit 1 of ``axi_bresp`` and of
-``axi_rresp``, which release 1.0 tied to 0 and release 1.1 drives through a
+``axi_rresp``, which is driven through a
 short decode of a held address and its valid flop (the interface, section
-Register set). Bit 0 of both stays tied to 0.
+Register set). Bit 0 of both is tied to 0.
 
 .. list-table:: Input and output delays
    :header-rows: 1
@@ -182,14 +180,18 @@ Scan test
 ---------
 
 The block has full scan in 16 chains, balanced to within one flip-flop
-(461 to 462 in both releases). Chain n runs from ``scan_in[n]`` to
+(461 to 462). Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and each ``scan_out`` is driven through a buffer from the
 last flip-flop of its chain. The macros are not on the chains. One lockup
 latch sits where a chain passes from one clock to the other. ``scan_en``
 drives the test enable of each clock gate and the scan enable of each
 flip-flop, so all gates are open while the chains shift. In functional use
 ``scan_en`` must be held at 0, which the functional SDC assumes by case
-analysis. The tester holds both resets steady in shift and capture.
+analysis, so its 445 ps budget in ``func`` is not timed. The ``shift`` SDC
+holds it at 1. The ``capture`` SDC leaves it free, so its tree to every scan
+flop and clock gate is timed there against the tester's edges with its
+2,000 ps budget, and the shift paths are timed in that mode too. The tester
+holds both resets steady in shift and capture.
 
 In shift ``scan_en`` is 1, and the tester drives ``clk`` and ``axi_clk`` at
 200 MHz, with ``axi_clk`` bypassing the divider. The lockup latch covers
@@ -203,9 +205,11 @@ that the functional SDC counts on for hold from ``axi_clk`` to ``clk``. The
 ``capture`` mode times that case at all three corners, with both clocks
 rising together and no source latency on ``axi_clk``.
 
-rel8 passed hold in the ``capture`` mode at every corner, in both releases: +2.7 ps at FF,
-+11.3 ps at TT and +19.5 ps at SS, with setup at +815 ps or more (table
-"Worst slack by mode and corner"). The ECO stage repairs capture-mode hold
+rel9 passed hold in the ``capture`` mode at every corner: +3.9 ps at FF,
++10.5 ps at TT and +12.7 ps at SS, with setup at +811 ps or more (table
+"Worst slack by mode and corner"). The paths from ``scan_en`` alone, read in
+a session of our own on rel9's final database with ``capture.sdc``, have
++23.1 ps of hold at FF and +2,266 ps of setup at SS. The ECO stage repairs capture-mode hold
 on the routed block, which the earlier builds lacked (quick-route1 missed
 it by 2.4 ps at FF). A capture cycle may therefore pulse both ``clk`` and
 ``axi_clk``, rising together, on a block that has passed this check. The
@@ -222,13 +226,13 @@ which are its only supply pins and cover the whole L. The stripes east of
 the notch's inner corner stop just below the notch. The chip's grid must
 land on all stripes of both nets, because the sign-off feeds the block at
 all of them. The table "Supply pins" gives their count, width, pitch and
-positions in rel8: 17 stripes of each net, 1.6 um wide, at a pitch of
+positions in rel9: 17 stripes of each net, 1.6 um wide, at a pitch of
 10.8 um.
 
 The table "Power at the RGBA8 workload" gives the power of the bench's
-sustained RGBA8 run at TT. rel8's sign-off of release 1.1 reported 77.8 mW, of which
+sustained RGBA8 run at TT. rel9's sign-off reported 77.7 mW, of which
 the eight macros take 49.6 mW at the 6.2 mW each that their Liberty gives
-and the cells 28.2 mW. That is about 111 mA per rail at 0.7 V, and about
+and the cells 28.1 mW. That is about 111 mA per rail at 0.7 V, and about
 10 W for the 128 copies. The macro has only a typical view, so the power and the IR drop
 are estimates.
 
@@ -236,9 +240,9 @@ Static IR drop is judged at TT, where the 3% limit is 21 mV on each rail.
 The drop inside the block, from its M9 pins down to the cell rails, and
 the drop of the chip's grid above those pins add up, so the limit is shared
 between the two levels. The block takes 14 mV of each rail and the chip's
-grid 7 mV (Genzano-LFC plan, section IR drop). rel8's sign-off of release 1.1, fed at
-all 17 M9 stripes of each net, read 9.1 mV (1.31%) on VDD and 10.7 mV
-(1.53%) on VSS at 77.8 mW (table "Static IR drop per rail"). The chip's
+grid 7 mV (Genzano-LFC plan, section IR drop). rel9's sign-off, fed at
+all 17 M9 stripes of each net, read 9.6 mV (1.37%) on VDD and 10.7 mV
+(1.52%) on VSS at 77.7 mW (table "Static IR drop per rail"). The chip's
 share stays 7 mV per rail, measured at our M9 pins, whatever margin the
 block leaves under its 14 mV.
 
@@ -332,9 +336,7 @@ is placed or routed there. Our power grid stops at the notch.
 Hand-off views
 --------------
 
-``make handoff`` gathers release 1.1's views into
-``build/genzano_lfc_slverr/handoff/`` (``make handoff RELEASE=1.0`` gathers
-release 1.0's into ``build/genzano_lfc/handoff/``). It checks the abstract
+``make handoff`` gathers the views into ``build/genzano_lfc/handoff/``. It checks the abstract
 against the GDS and the timing models against the block, and it writes
 ``SHA256SUMS`` last, so a folder without that file is not finished.
 
@@ -364,27 +366,25 @@ The timing models leave out two things that the SDC puts around the block.
 They have no OCV derates, and they have no driving cell on any input, so
 that the top's own drivers are counted once. At the top the chip's derates
 apply to the models' clock-to-output arcs, which are cell delays, but not
-to their setup and hold values, which are checks. Against rel8's own
-timing of release 1.1, the models' hold values on ``scan_in`` are 47 to
-54 ps optimistic at SS, 31 to 35 ps at TT and 23 to 26 ps at FF (run
-record "Hand-off views and their checks", section rel8). When the top is
-timed with the models, it must add a hold margin on all paths into our
-inputs of 54 ps at SS, 35 ps at TT and 26 ps at FF, the largest
-differences on the sampled arcs rounded up. These are 2 to 5 ps less than
-the margins given with the models of rel7, which counted a BUFx4 driver
-into every input's values. The models' clock-to-output is 39 to 43 ps
-short at SS (18 to 19 ps at FF, 25 to 27 ps at TT), so paths from our
-outputs need that much setup margin, less what the top's late derate adds
-to those arcs. The models' setup values on the L1 inputs are within 9 ps
-of the block's; on ``l1_data`` they are up to 2.5 ps optimistic at SS, so
-paths into it need 3 ps of setup margin at the top.
+to their setup and hold values, which are checks. Against rel9's own
+timing, the models' hold values on ``scan_in`` are 45 to 47 ps optimistic
+at SS, 29 to 31 ps at TT and 21 to 23 ps at FF (run record "Release build
+rel9", section Hand-off). When the top is timed with the models, it must
+add a hold margin on all paths into our inputs of 47 ps at SS, 31 ps at TT
+and 23 ps at FF, the largest differences on the sampled arcs rounded up.
+The models' clock-to-output is 40 to 49 ps short at SS (26 to 32 ps at TT,
+18 to 22 ps at FF), so paths from our outputs need that much setup margin,
+less what the top's late derate adds to those arcs. The models' setup
+values on the L1 inputs are within 6 ps of the block's. On ``l1_data`` they
+are up to 2.2 ps optimistic at SS, so paths into it need 3 ps of setup
+margin at the top.
 
-The block's own worst hold slack is +2.7 ps at FF, after the 8 ps of hold
+The block's own worst hold slack is +3.9 ps at FF, after the 8 ps of hold
 uncertainty in ``func.sdc``. A flat timing of the top with our netlist and
 SPEF has not been run here, and may read hold inside the block a few ps
 worse than the block alone.
 
-The hand-off was run on rel8's release 1.1 database. A router at the top
+The hand-off was run on rel9's database. A router at the top
 has not been run against the pin pockets, since nothing here instantiates
 the block.
 
@@ -398,8 +398,7 @@ hand. To make them again for another build::
 
     python3 flow/integration_figures.py BUILD RUN -o doc/integration_figures.rst
 
-For release 1.1 these were made with ``build/genzano_lfc_slverr rel8
---configuration genzano_lfc_slverr``, which reads the ECO's sign-off run.
+For release 1.1.1 these were made with ``build/genzano_lfc rel9``.
 
 The script stops with a message naming the missing file, section or figure,
 and leaves the old tables in place, when its inputs are incomplete.

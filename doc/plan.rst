@@ -677,10 +677,10 @@ routing, the ECO stage extracts parasitics and repairs slew, setup and hold
 in ``func``, then sets the source latency of ``axi_clk`` to 0 and repairs
 hold again. It then legalizes only the new and resized cells, routes
 again only the nets whose pins changed, checks the merged wires with the
-router and routes the nets of each marker again together. rel4b's sign-off passed hold in
-``capture`` at every corner, so the integration notes allow both clocks in
-one capture cycle on a database that passes it, and one clock per capture
-cycle otherwise.
+router and routes the nets of each marker again together. rel9's sign-off
+of release 1.1.1 passed hold in ``capture`` at every corner, so the
+integration notes allow both clocks in one capture cycle on a database
+that passes it, and one clock per capture cycle otherwise.
 
 
 Floorplan

@@ -274,3 +274,12 @@ extracted parasitics. Area is the placed cells, taps and macros.
      - 0
      - 13,692 markers after the first pass, 0 after routing (50 min); ECO slverr 8 markers, then 0; 0 at sign-off, 0 deck markers
      - 7,222 (1.1), 7,218 (1.0), sign-off cell area, macros excluded
+   * - rel9
+     - Release build rel9 (release_ninth), one make signoff of release 1.1.1 from a fresh clone, moved from 18cd96f to 7dd74d4 during the clock stage, 8 threads, beside other runs; then make signoff again at 89bf039 on the built stages
+     - full sign-off: SIGNOFF PASS for genzano_lfc (28 passed), own checks passed
+     - +18.7, extracted
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 14,696 markers after the first pass, 0 after routing (1 h 2 min); ECO 6 markers, then 0; 0 at sign-off, 0 deck markers
+     - 7,129, sign-off cell area, macros excluded

@@ -91,7 +91,8 @@ rel9").
 - Verdict: SIGNOFF PASS in both runs, 28 checks passed, not applicable:
   frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
   and record (the run wrote the record). Our own checks passed. `signoff
-  run --release` on the same database: SIGNOFF PASS, 29 passed, its record check passing on the 16 recorded figures. Nothing is open in
+  run --release` on the same database: SIGNOFF PASS, 29 passed, its
+  record check passing on the 16 recorded figures. Nothing is open in
   `signoff/pending`.
 - Hand-off: `make handoff` builds the views into
   `build/genzano_lfc/handoff/`: the GDS with fill, the abstract LEF of the
@@ -127,7 +128,10 @@ cases and runs the four-state reset simulation (`make check-fourstate`),
 then `signoff run signoff/genzano_lfc.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with
 its own checks (`make place check-floorplan`) and `signoff run --early` on
-the placed database. A clean clone of 89bf039 took 10 minutes 8 seconds on a 15-core machine, with the locked limits beside it and an empty HOME, at low priority beside the second sign-off of rel9.
+the placed database. A clean clone of dc2b089 took 7 minutes 17 seconds on
+a 15-core machine, with the locked limits beside it and an empty HOME, and
+one of 89bf039 took 10 minutes 8 seconds at low priority beside the second
+sign-off of rel9.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make
 check-floorplan`, `make check-fourstate`, `make signoff-early` and `make
